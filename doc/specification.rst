@@ -1,0 +1,498 @@
+.. ===========================================================================
+.. specification.rst
+.. Function, format, pipeline, clocks and floorplan of the engine
+.. ===========================================================================
+
+==========================================
+Hibonite-CCE Context-Save Compression Engine
+==========================================
+
+1 Design
+========
+
+Hibonite-CCE compresses GPU preemption images (register files, shared memory
+and state) on their way to memory and expands them on the way back. It serves
+one half of the GPU memory system and is built in ASAP7 for 1.5 GHz at the SS
+corner (0.63 V, 100 C).
+
+The block has two hardened levels. ``cce_top`` holds four copies of
+``cce_partition``, the group index, the AXI4-Lite slave and the configuration
+bus. A partition moves one 1024-bit beat (four 32-byte sectors, one group) per
+cycle in each direction. It works in one direction at a time, and the four
+partitions are independent, so some can save while others restore.
+
+The main figures are given in the table below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Core clock ``clk``             1.5 GHz (666.7 ps)
+AXI4-Lite clock ``axi_clk``    750 MHz, ``clk`` divided by 2, rising edges aligned
+Scan shift                     200 MHz on both clocks
+Lanes per partition            ``LANES`` = 4 or 2 (section 10)
+SRAMs                          8 x ``fakeram_256x128`` per partition,
+                               8 x ``fakeram_256x64`` at the top
+Stream length                  at most 512 groups (64 KB) per save
+Index                          2,048 records of 64 bits (512 per partition)
+=============================  ==================================================
+
+2 Data format
+=============
+
+2.1 Sectors and groups
+----------------------
+
+A beat of ``net_save_data`` or ``net_restore_data`` is one group of four
+sectors. Sector k occupies bits 256k+255 to 256k, and word w of a sector
+occupies bits 32w+31 to 32w of the sector. Groups of a stream are numbered
+from 0 in the order in which they are accepted.
+
+The sector at position k of group g is coded against the sector at position k
+of group g-1, its reference. The reference of group 0 is all zero.
+
+2.2 Modes
+---------
+
+Each sector is coded in one of the seven modes below. A payload is a whole
+number of 4-bit units.
+
+====  =======  ======================================================  ============================
+Code  Mode     Payload, in unit order                                  Size in units
+====  =======  ======================================================  ============================
+0     RAW      words 0 to 7                                            64
+1     DELTA4   mask, then for each word 0 to 7 its field               2 + sum of field sizes
+2     DELTA8   as DELTA4 with 8-bit fields                             2 + sum of field sizes
+3     DELTA16  as DELTA4 with 16-bit fields                            2 + sum of field sizes
+4     BASE4    mask, word 0, then for each word 1 to 7 its field       10 + sum of field sizes
+5     BASE8    as BASE4 with 8-bit fields                              10 + sum of field sizes
+6     BASE16   as BASE4 with 16-bit fields                             10 + sum of field sizes
+====  =======  ======================================================  ============================
+
+For a DELTA mode the difference of word w is ``word[w] - reference[w]``; for a
+BASE mode it is ``word[w] - word[0]``. Both are taken modulo 2^32. A
+difference fits a field of f bits when it sign-extends from its low f bits.
+A word whose difference fits is stored as the low f bits of the difference
+(f/4 units). A word whose difference does not fit is escaped and stored as the
+plain 32-bit word (8 units).
+
+The mask is 8 bits, stored as two units (unit 0 holds mask bits 3 to 0, unit
+1 bits 7 to 4). Mask bit w is 1 when word w is escaped. In BASE modes word 0
+is always stored plain as the base, and mask bit 0 is 0.
+
+Within a field or a plain word, the least significant unit comes first. A
+32-bit word is therefore stored as units holding bits 3:0, 7:4, up to 31:28.
+
+2.3 Mode choice
+---------------
+
+Each lane computes the sizes of the six coded modes, takes the smallest, and
+codes the sector in that mode when the smallest size is below 64. Otherwise
+the sector is stored RAW with size 64. Among coded modes of equal size the
+lowest code is taken. The largest coded size is 66 units, so sizes run from
+10 to 64.
+
+Examples of sector sizes are given below.
+
+===============================================  ======  ====
+Sector                                           Mode    Size
+===============================================  ======  ====
+all zero, reference all zero                     DELTA4  10
+all zero, reference incompressible               BASE4   17
+eight random words                               RAW     64
+equal to its reference but for one word          DELTA4  17
+===============================================  ======  ====
+
+2.4 Packed stream
+-----------------
+
+The payloads of a stream are packed back to back at increasing unit offsets,
+in the order group 0 sector 0, group 0 sector 1, and so on. The packed stream
+is cut into rows of 1024 bits (256 units). Unit u of a row occupies bits
+4u+3 to 4u. Each row is written to memory as two 64-byte lines, the line with
+units 0 to 127 first. The last row of a stream is padded with zero units, so
+the stream occupies ``2 x ceil(units / 256)`` lines from its base line
+address. The packed stream carries no mode or size.
+
+2.5 Index record
+----------------
+
+Each group has a 64-bit index record, laid out as in the table below.
+
+=========  ===========  ==================================================
+Bits       Field        Meaning
+=========  ===========  ==================================================
+16:0       ``start``    unit offset of the group from the start of the stream
+19:17      ``mode0``    mode code of sector 0
+26:20      ``size0``    size of sector 0 in units
+29:27      ``mode1``    sector 1
+36:30      ``size1``
+39:37      ``mode2``    sector 2
+46:40      ``size2``
+49:47      ``mode3``    sector 3
+56:50      ``size3``
+63:57      reserved     written as zero
+=========  ===========  ==================================================
+
+A stream holds at most 512 groups, so its length in units needs 18 bits
+(131,072 units for 512 RAW groups) while every start offset fits in 17.
+
+3 Operation
+===========
+
+3.1 Save
+--------
+
+Firmware writes the base line address (``SAVE_BASE_LO``, ``SAVE_BASE_HI``) and
+then sets ``CTRL.save_start``. An idle partition then clears its references,
+its running offset and the status of the previous save, sets
+``STATUS.save_busy`` and raises ``net_save_ready``. Each accepted beat is one
+group. The beat with ``net_save_last`` high ends the stream, and
+``net_save_ready`` then stays low until the next ``save_start``, so a second
+stream never overwrites the first one's undrained rows or index records.
+
+Beats past the 512th group are accepted and discarded. They set the sticky
+``STATUS.overflow`` and write no index record. The partition writes one index
+record for each stored group through ``idx_wr_*``. The ``last`` beat flushes
+the partial final row, padded with zero units.
+
+The save is complete when every row has left on ``mf_wr_*`` and every write
+credit has returned (section 3.4). The partition then clears
+``STATUS.save_busy``, sets ``STATUS.save_done`` and holds the stream length in
+``SAVE_UNITS`` and ``SAVE_GROUPS``.
+
+3.2 Restore
+-----------
+
+Firmware writes the base line address (``RESTORE_BASE_LO``,
+``RESTORE_BASE_HI``), the stream length (``RESTORE_UNITS``,
+``RESTORE_GROUPS``), places the stream's index records at the top, and sets
+``CTRL.restore_start``. The partition requests the stream's
+``2 x ceil(RESTORE_UNITS / 256)`` lines on ``mf_rd_req_*``, reads the index
+records of groups 0 to ``RESTORE_GROUPS - 1`` through ``idx_rd_*``, and
+presents one group per beat on ``net_restore_*``, with ``net_restore_last`` on
+the final group. ``net_restore_ready`` may be low in any cycle.
+
+The partition issues the read of group 0's index record only once its
+prefetch window holds the first three rows of the stream, or all of its rows
+when it has fewer. Later records are read ahead through a queue. The restore
+is complete when the last beat has been accepted and every requested line has
+arrived. The partition then clears ``STATUS.restore_busy`` and sets
+``STATUS.restore_done``.
+
+The decoder takes each sector's mode and size from the record, and its
+reference from the previously decoded sector of the same position. The data
+are not checked against the record, so a wrong record gives wrong data
+without an error.
+
+3.3 Starts while busy
+---------------------
+
+A ``save_start`` or ``restore_start`` written while the partition is busy in
+either direction, or a ``restore_start`` with ``RESTORE_GROUPS`` of 0 or above
+512, is ignored and sets the sticky ``STATUS.start_error``. Setting both start
+bits in one write counts as a start while busy.
+
+3.4 Credits
+-----------
+
+Credits start at zero after reset. ``mf_link_up`` rises once the partition has
+left reset and can count credits, and falls in the cycle in which its reset
+asserts. The memory-fabric hub sends its initial credits only after it sees
+``mf_link_up`` high: exactly 16 write credits and 16 read-request credits,
+each as a one-cycle pulse, at the earliest in the cycle after it sees the
+rise.
+
+A write credit allows one line on ``mf_wr_*``. The hub returns it only once a
+later read of that line sees the written data, so a save whose credits are
+all back is in memory. A read-request credit allows one request on
+``mf_rd_req_*``. Responses return in request order, one line each, and the
+partition requests only what its buffer can hold, so a response is always
+accepted. The hub is in the core reset domain, and no response to a request
+made before a reset arrives after it.
+
+4 Partition pipeline
+====================
+
+4.1 Units
+---------
+
+The partition units are listed in data-flow order below.
+
+==========================  ==================================================
+Unit                        Function
+==========================  ==================================================
+``cce_save_ingress``        ``net_save_*`` port register and skid buffer
+``cce_compress_lane``       reference register, 15 subtractors, fit flags,
+                            candidate sizes, minimum, payload formatting
+``cce_packer``              prefix offsets, lane shifters, 4-row staging window
+``cce_offset_accumulator``  the one-cycle running-offset loop
+``cce_buffer``              eight SRAM banks behind ``cce_sram_256x128``,
+                            row-wide access arbiter, staging bypass
+``cce_fabric_write``        drain of full rows to ``mf_wr_*``, write credits
+``cce_fabric_read``         fill from ``mf_rd_*``, request credits
+``cce_unpacker``            record queue, 3-row prefetch window, sector
+                            extraction at prefix offsets
+``cce_decompress_lane``     mask decode, field extraction, reference add,
+                            reference register
+``cce_restore_egress``      ``net_restore_*`` port register
+``cce_index_port``          index records to and from the top
+``cce_partition_regs``      register bank on the configuration bus
+==========================  ==================================================
+
+4.2 Save stages
+---------------
+
+The save stages are listed below. With ``LANES`` = 2 a group takes two
+cycles: lane j serves positions j and j+2, keeps a reference register for
+each, and the offset loop adds two sizes a cycle.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+I0     port register of ``net_save_*``, skid buffer
+C1     word minus reference and word minus base (15 subtractors a lane)
+C2     fit flags for 4, 8 and 16 bits, the six candidate sizes
+C3     minimum of the sizes, mode choice, registered in the lane
+C4     size and mode registers, in the lane and as copies at the centre
+P1     running offset ``offset <= offset + size0 + size1 + size2 + size3``,
+       prefix offsets of the lanes, payload formatting
+P2     lane payloads shifted to their prefix offsets within the group
+P3     group shifted to the offset within the staging window
+W      full rows to the drain or the ring
+=====  ==========================================================================
+
+The minimum is registered in C3 ahead of the size registers, outside the
+offset loop. The raw-fallback change of section 11 lands between C3 and C4,
+and the base layout keeps at least 250 ps of setup slack into the C4 size and
+mode registers and their centre copies.
+
+4.3 Offset loop
+---------------
+
+The running offset is 18 bits. Its loop is fixed at one cycle and no stage may
+be added to it. It is built as a five-operand carry-save stage followed by a
+carry-select adder, with the low 8 bits (the position within a row) on the
+fastest path. The prefix offsets of the four lanes are computed in the same
+cycle from the same size copies. The accumulator and the size copies are
+placed in a region at the partition centre.
+
+4.4 Restore stages
+------------------
+
+The restore path from the index bank to the network port is given below. The
+index record locates its group, so the restore has no offset loop.
+
+======  ======================================================================
+Cycle   Work
+======  ======================================================================
+0       the index bank samples the read address
+1       read data registered at the top
+2       record registered at the partition pin, queued
+3       group start and prefix offsets from the record's sizes
+4 to 6  two-row group window shifted to the start, sectors extracted at the
+        prefix offsets, fields extracted by mode and mask
+7       reference added, reference register written
+8       ``net_restore_*`` port register
+======  ======================================================================
+
+The requirement is 11 cycles. Section 9.3 says how the bench measures it.
+
+5 Buffer schedule
+=================
+
+The eight 256x128 banks form one ring of 256 rows of 1024 bits, the save
+buffer in a save and the restore buffer in a restore. Every access is
+row-wide, and the single port serves one row read or one row write a cycle.
+Every stream starts at ring row 0.
+
+In a save, the drain takes a full row straight from the staging window
+whenever no older row waits in the ring. A row is written to the ring only
+when the staging window would otherwise overflow, and once a row waits in the
+ring every younger row goes through the ring too, so rows leave in order. The
+drain sends one line a cycle.
+
+In a restore, the fill passes lines into the unpacker's prefetch window while
+it has room, and the ring holds the rest. Only backlog uses the SRAM port, so
+a run of five RAW groups between compressible ones, at 2:1 overall, keeps full
+rate in both directions.
+
+6 Top
+=====
+
+6.1 Units
+---------
+
+The top units are listed below.
+
+=====================  ==========================================================
+Unit                   Function
+=====================  ==========================================================
+``cce_axil_slave``     AXI4-Lite slave on ``axi_clk``
+``cce_config_bridge``  synchronous handoff from ``axi_clk`` to ``clk``, the
+                       configuration bus to the partitions and top registers
+``cce_top_regs``       identification, configuration and scratch registers
+``cce_index``          eight SRAM banks behind ``cce_sram_256x64``, four
+                       partition ports and the AXI4-Lite port
+``cce_fabric_pipe``    one register stage each way on the fabric routes of
+                       partitions 0 and 1, credits included
+``cce_reset_sync``     reset synchronizers, one for each reset and clock
+``cce_clock_gate``     clock gate wrapper, also used in the partitions
+=====================  ==========================================================
+
+6.2 Index
+---------
+
+Partition k owns bank 2k for its even groups and bank 2k+1 for its odd
+groups, 512 groups in all, so its accesses alternate between its two banks and
+never meet another partition's. Group g of partition k is row g/2 of bank
+2k + (g mod 2). A partition's access has priority over an AXI4-Lite access to
+the same bank, and a partition never uses one bank in two consecutive cycles,
+so an AXI4-Lite access waits one cycle at most.
+
+The banks have no write mask. A 32-bit write of a record's low word is held in
+one holding register, and a write of its high word writes the whole record
+from the holding register and the new high word.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+Each partition has one clock, ``clk``. The top has ``clk`` and ``axi_clk``,
+both as inputs. The GPU clock controller divides ``axi_clk`` from ``clk``, so
+both are timed together, and every path between them is a synchronous path of
+one ``clk`` cycle. Each engine direction of a partition has its own clock gate
+(``cce_clock_gate``), whose enable includes the reset. Credit counters and
+every pulse input (credits, read responses, index responses, configuration
+answers) are on the free clock.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Both assert asynchronously at their pins. Each reset passes through one
+``cce_reset_sync`` in every clock domain that uses it: two flip-flops that
+clear asynchronously and release synchronously, followed by two plain
+flip-flops, so that assertion also reaches the logic synchronously. Every
+functional flip-flop has a synchronous reset, and port gating and the bridge
+use only synchronized resets.
+
+The partitions receive the synchronized core reset on their ``rst_n`` pins.
+Each partition registers it at the pin and fans it out through a second
+register level.
+
+The reaction to each reset alone is given below.
+
+=====================  ===========================================================
+Event                  Effect
+=====================  ===========================================================
+``rst_n`` low          every ``clk`` register of the top and the partitions is
+                       reset, ``net_save_ready``, ``net_restore_valid``,
+                       ``mf_wr_valid``, ``mf_rd_req_valid`` and ``mf_link_up``
+                       fall, and credits are lost. An AXI4-Lite access to a
+                       partition, the top registers or the index ends with SLVERR
+                       and changes nothing, while the reset lasts and when it was
+                       already passed to the core domain. The AXI4-Lite port stays
+                       up.
+``axi_rst_n`` low      the AXI4-Lite slave is reset, ``s_axi_awready``,
+                       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+                       ``s_axi_rvalid`` fall, and the core half of the bridge is
+                       cleared, so no answer from before the reset is returned
+                       after it. An access that already reached a partition
+                       completes there. Saves and restores go on.
+=====================  ===========================================================
+
+The minimum reset lengths below cover the synchronizers, the partition's
+reset registers and every pipeline and handshake that the reset clears.
+
+============  ===================  ============================================
+Reset         Minimum low time     What it covers
+============  ===================  ============================================
+``rst_n``     16 ``clk`` cycles    4 synchronizer stages, 2 partition reset
+                                   levels, the pipelines and clock gates
+``axi_rst_n`` 8 ``axi_clk`` cycles 4 synchronizer stages in each domain, the
+                                   bridge handshake
+============  ===================  ============================================
+
+7.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` the clock controller drives
+both clock ports at 200 MHz, ``scan_en`` and ``test_mode`` are high, clock
+gates are transparent and the reset synchronizers are bypassed. Chains never
+mix clocks and never end on the first stage of a synchronizer. A partition
+has 8 chains and the top 4 of its own (3 on ``clk``, 1 on ``axi_clk``).
+
+8 Floorplan
+===========
+
+The top outline is a rectangle of about 906 x 430 um without its northeast
+corner (40% of the width, 45% of the height, 362 x 194 um), which holds the
+memory-fabric hub. The four partitions, each about 216 x 210 um, stand side by
+side along the south edge with 10 um channels that hold no cells. Network
+ports lie on the south edge under their partitions, behind a 15 um strip of
+port buffers. Memory-fabric ports lie on the two notch edges and AXI4-Lite
+ports on the west edge. Partitions 0 and 1 are mirrored (MY), so that every
+partition has its control corner nearest the centre. The west arm holds the
+index bank pairs beside their partitions' control corners, the AXI4-Lite
+slave, the configuration bus and the fabric pipes.
+
+Inside a partition the network pins are on the south edge, with the 256-bit
+slice of each sector under its lane. The lanes stand as columns in the south
+half, the packer and unpacker span the middle with the offset accumulator at
+the centre, and the SRAMs stand in a row in the north half as four mirrored
+pairs that share one pin channel each. The fabric pins are on the north edge,
+and the control pins (``cfg_``, ``idx_``, clock, reset, scan) at the
+northwest corner. Partitions route on M1 to M6 and the top on M1 to M7.
+
+9 Budgets
+=========
+
+9.1 Timing
+----------
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps, with a 5% OCV derate on
+cells and nets and 10% on the SRAMs, whose views are typical-only (figures
+through them are estimates). The top's port delays are 300 ps on ``net_``,
+235 ps on ``mf_`` and 660 ps on ``s_axi_``.
+
+9.2 Partition port budgets
+--------------------------
+
+Every partition port is registered at its pin. The partition's budgets
+follow from the top's port delays plus the top's own port buffer and wire.
+
+9.3 Throughput and latency figures
+----------------------------------
+
+The top bench prints ``FIGURE save_sectors_per_cycle`` and ``FIGURE
+restore_sectors_per_cycle``, each the lowest over the four partitions, counted
+over a window in which the source offers a beat in every cycle (save) or the
+sink is ready in every cycle (restore).
+
+It prints ``FIGURE restore_latency_cycles``, the largest over the four
+partitions. The bench cannot see the index read, so it counts from the cycle
+in which the response beat that completes the prefetch (section 3.2) is
+presented at the top's ``mf_rd_resp_*`` port, to the cycle in which the first
+``net_restore_valid`` is high at the port, less the fabric entry delay F: 2
+cycles for partitions 2 and 3 (pin register and window write), and 3 for
+partitions 0 and 1 (with the fabric pipe). The figure therefore includes the
+two cycles in which the record read is issued, and bounds the latency of
+section 4.4 from above.
+
+10 Sizing
+=========
+
+The first synthesis of the partition at ``LANES`` = 4 is counted, and
+``LANES`` is then set to whichever of 2 and 4 gives the count nearest 72,000.
+``LANES`` is a parameter of ``cce_partition`` whose default comes from
+``cce_pkg``. The format does not depend on it.
+
+11 Raw-fallback change
+======================
+
+The change adds a 3-bit field N (reset 2) in the reserved word ``FALLBACK`` of
+the partition register bank. A sector whose best size is at least 65 - N is
+stored RAW. The compare and select sit between the C3 minimum and the C4 size
+registers. The base revision reads the word as zero and ignores writes.
