@@ -457,6 +457,20 @@ cells and nets and 10% on the SRAMs, whose views are typical-only (figures
 through them are estimates). The top's port delays are 300 ps on ``net_``,
 235 ps on ``mf_`` and 660 ps on ``s_axi_``.
 
+The stage budget per threshold voltage is derived from the SS Liberty of the
+scan flip-flop ``SDFHx1`` (clock-to-QN between a 20 ps clock slew with
+2.9 fF and a 40 ps slew with 5.8 fF, setup at 20 ps slews). Each stage loses
+20 ps of uncertainty, about 30 ps of derate and 20 ps of skew besides the
+flip-flop's own delay and setup, as in the table below.
+
+====  ==============  ========  ==================================
+Vt    Clock to QN     Setup     Left for logic and wire (ps)
+====  ==============  ========  ==================================
+RVT   97 to 125 ps    36 ps     666.7 - 125 - 36 - 70 = 436 (430)
+LVT   73 to 94 ps     24 ps     666.7 - 94 - 24 - 70 = 479 (475)
+SLVT  59 to 76 ps     20 ps     666.7 - 76 - 20 - 70 = 501
+====  ==============  ========  ==================================
+
 9.2 Partition port budgets
 --------------------------
 
