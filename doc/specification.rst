@@ -88,19 +88,20 @@ Within a field or a plain word, the least significant unit comes first. A
 Each lane computes the sizes of the six coded modes, takes the smallest, and
 codes the sector in that mode when the smallest size is below 64. Otherwise
 the sector is stored RAW with size 64. Among coded modes of equal size the
-lowest code is taken. The largest coded size is 66 units, so sizes run from
-10 to 64.
+lowest code is taken. The largest coded size is 66 units. Only 21 sizes can
+occur (10, 17, 18, 24, 30, 31, 34, 36, 38, 42, 45, 46, 48, 50, 52, 54, 58, 59,
+60, 62 and 64), so a coded sector is never larger than 62 units.
 
 Examples of sector sizes are given below.
 
-===============================================  ======  ====
-Sector                                           Mode    Size
-===============================================  ======  ====
-all zero, reference all zero                     DELTA4  10
-all zero, reference incompressible               BASE4   17
-eight random words                               RAW     64
-equal to its reference but for one word          DELTA4  17
-===============================================  ======  ====
+=====================================================  ======  ====
+Sector                                                 Mode    Size
+=====================================================  ======  ====
+all zero, reference all zero                           DELTA4  10
+all zero, no reference word near zero                  BASE4   17
+eight random words                                     RAW     64
+one word differs from its reference by over 4 bits     DELTA4  17
+=====================================================  ======  ====
 
 2.4 Packed stream
 -----------------
