@@ -3,9 +3,9 @@
 .. Function, format, pipeline, clocks and floorplan of the engine
 .. ===========================================================================
 
-==========================================
+============================================
 Hibonite-CCE Context-Save Compression Engine
-==========================================
+============================================
 
 1 Design
 ========
@@ -407,14 +407,14 @@ Event                  Effect
 The minimum reset lengths below cover the synchronizers, the partition's
 reset registers and every pipeline and handshake that the reset clears.
 
-============  ===================  ============================================
-Reset         Minimum low time     What it covers
-============  ===================  ============================================
-``rst_n``     16 ``clk`` cycles    4 synchronizer stages, 2 partition reset
-                                   levels, the pipelines and clock gates
-``axi_rst_n`` 8 ``axi_clk`` cycles 4 synchronizer stages in each domain, the
-                                   bridge handshake
-============  ===================  ============================================
+=============  ====================  ============================================
+Reset          Minimum low time      What it covers
+=============  ====================  ============================================
+``rst_n``      16 ``clk`` cycles     4 synchronizer stages, 2 partition reset
+                                     levels, the pipelines and clock gates
+``axi_rst_n``  8 ``axi_clk`` cycles  4 synchronizer stages in each domain, the
+                                     bridge handshake
+=============  ====================  ============================================
 
 7.3 Modes
 ---------
