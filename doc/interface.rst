@@ -113,14 +113,13 @@ top before they leave.
 The AXI4-Lite address map is given below. Addresses are byte addresses, and
 every register is 32 bits wide at a 4-byte aligned address.
 
-===============  ===============  =================================================
-Base             Size             Content
-===============  ===============  =================================================
-0x0000           0x0100           top registers (section 4.1)
-0x1000 + 0x100k  0x0100           partition k registers (section 4.2)
-0x8000 + 0x1000k 0x1000           partition k index: record g at 8g, low word
-                                  first
-===============  ===============  =================================================
+=================  ======  =================================================
+Base               Size    Content
+=================  ======  =================================================
+0x0000             0x0100  top registers (section 4.1)
+0x1000 + 0x100k    0x0100  partition k registers (section 4.2)
+0x8000 + 0x1000k   0x1000  partition k index: record g at 8g, low word first
+=================  ======  =================================================
 
 An access outside these windows ends with DECERR (``bresp``/``rresp`` 3), and
 reads return zero. An unused word inside a window reads zero and ignores
