@@ -146,7 +146,8 @@ Offset   Name         Access  Reset        Fields
 
 The registers of each partition are listed below. The partition decodes
 ``cfg_addr``, which is bits 7:2 of the AXI4-Lite address. Writes take all 32
-bits, and ``s_axi_wstrb`` is ignored in every window but the index.
+bits, and ``s_axi_wstrb`` is ignored in every window but the index, where it
+must be 0xF.
 
 =======  ====================  ======  ===========  ==============================================
 Offset   Name                  Access  Reset        Fields
@@ -200,8 +201,12 @@ record write                                             current value as its lo
 ``net_save_valid`` while no save is armed                not accepted (``net_save_ready`` low)
 a save's next stream offered right after ``last``        not accepted until the next ``save_start``
 credit pulses while ``mf_link_up`` is low                lost; the hub must not send them
-AXI4-Lite access while ``rst_n`` is low, or pending      SLVERR, nothing changed
-when it asserts
+AXI4-Lite access while ``rst_n`` is low, or pending      SLVERR, nothing changed; an index write
+when it asserts                                          caught in its last 2 to 4 cycles may already
+                                                         be in the bank
+AXI4-Lite access to the core domain in the first 4       SLVERR, because the core domain's reset is
+``axi_clk`` cycles after ``rst_n`` rises                 still seen through the synchronizer
+index write with a ``s_axi_wstrb`` other than 0xF        SLVERR, nothing changed
 AXI4-Lite access in the first cycle after ``axi_rst_n``  served normally, with no answer of an
 ends                                                     earlier access
 =======================================================  =============================================

@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeram_256x64.v
+// Behavioural model of the 256x64 index macro
+// ============================================================================
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg  [63:0] rd_out;
+  input       [7:0]  addr_in;
+  input              we_in;
+  input       [63:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the word, and the read port returns the old word in the
+  // same cycle. A cycle without ce_in leaves the read data unknown, so logic
+  // that samples it outside a read shows up in simulation.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule

@@ -1,0 +1,172 @@
+// ============================================================================
+// cce_index.sv
+// Group index banks with partition and AXI4-Lite ports
+// ============================================================================
+
+module cce_index
+  import cce_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // Partition ports
+  input  logic [PARTITIONS-1:0]                  idx_wr_valid,
+  input  logic [PARTITIONS*GROUP_INDEX_BITS-1:0] idx_wr_group,
+  input  logic [PARTITIONS*64-1:0]               idx_wr_record,
+  input  logic [PARTITIONS-1:0]                  idx_rd_req_valid,
+  input  logic [PARTITIONS*GROUP_INDEX_BITS-1:0] idx_rd_req_group,
+  output logic [PARTITIONS-1:0]                  idx_rd_resp_valid,
+  output logic [PARTITIONS*64-1:0]               idx_rd_resp_record,
+
+  // AXI4-Lite port, held from axi_valid to axi_ack
+  input  logic                                   axi_valid,
+  input  logic                                   axi_write,
+  input  logic [13:2]                            axi_addr,
+  input  logic [31:0]                            axi_wdata,
+  output logic                                   axi_ack,
+  output logic [31:0]                            axi_rdata
+);
+
+  localparam int BANKS = 2 * PARTITIONS;
+
+  logic [63:0] bank_rdata [BANKS];
+
+  // ==========================================================================
+  // AXI4-Lite request
+  // ==========================================================================
+
+  // Byte address 0x1000 k + 8 g + 4 h within the index window: partition k,
+  // group g, high word h. Group g of partition k is in bank 2k + g[0].
+  logic [2:0]       axi_bank;
+  logic [7:0]       axi_row;
+  logic             axi_high;
+  logic             axi_low_write;
+  logic             axi_pending;
+  logic             axi_request;
+  logic [BANKS-1:0] axi_bank_grant;
+  logic             axi_grant;
+  logic [1:0]       axi_answer;
+  logic [31:0]      holding;
+
+  assign axi_bank      = {axi_addr[13:12], axi_addr[3]};
+  assign axi_row       = axi_addr[11:4];
+  assign axi_high      = axi_addr[2];
+  assign axi_low_write = axi_write & !axi_high;
+  assign axi_request   = axi_valid | axi_pending;
+
+  // A low word goes to the holding register and needs no bank cycle
+  assign axi_grant = axi_request & (axi_low_write | (|axi_bank_grant));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_pending <= 1'b0;
+      axi_answer  <= 2'b00;
+    end else begin
+      axi_pending <= axi_request & !axi_grant;
+      axi_answer  <= {axi_answer[0], axi_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_request & axi_low_write) begin
+      holding <= axi_wdata;
+    end
+  end
+
+  // Answer two cycles after the grant, when read data leave the bank register
+  logic [63:0] axi_record;
+
+  assign axi_record = bank_rdata[axi_bank];
+  assign axi_rdata  = axi_high ? axi_record[63:32] : axi_record[31:0];
+  assign axi_ack    = axi_answer[1];
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  // A partition has priority over the AXI4-Lite port. It never uses one bank
+  // in two consecutive cycles, so the AXI4-Lite access waits one cycle at most.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    localparam int   PART   = bank / 2;
+    localparam logic PARITY = 1'(bank % 2);
+
+    logic [GROUP_INDEX_BITS-1:0] wr_group;
+    logic [GROUP_INDEX_BITS-1:0] rd_group;
+    logic                        write_hit;
+    logic                        read_hit;
+    logic                        ce;
+    logic                        we;
+    logic [7:0]                  addr;
+    logic [63:0]                 wdata;
+
+    assign wr_group  = idx_wr_group[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
+    assign rd_group  = idx_rd_req_group[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
+    assign write_hit = idx_wr_valid[PART] & (wr_group[0] == PARITY);
+    assign read_hit  = idx_rd_req_valid[PART] & (rd_group[0] == PARITY);
+
+    assign axi_bank_grant[bank] = axi_request & !axi_low_write & (axi_bank == 3'(bank))
+                                & !write_hit & !read_hit;
+
+    // Bank port
+    assign ce    = write_hit | read_hit | axi_bank_grant[bank];
+    assign we    = write_hit | (!read_hit & axi_write);
+    assign wdata = write_hit ? idx_wr_record[PART*64 +: 64] : {axi_wdata, holding};
+
+    always_comb begin
+      if (write_hit) begin
+        addr = wr_group[8:1];
+      end else if (read_hit) begin
+        addr = rd_group[8:1];
+      end else begin
+        addr = axi_row;
+      end
+    end
+
+    cce_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (bank_rdata[bank])
+    );
+
+    // One partition access per bank and cycle
+    assert property (@(posedge clk) disable iff (!rst_n) !(write_hit && read_hit));
+  end
+
+  // ==========================================================================
+  // Partition read responses
+  // ==========================================================================
+
+  // The bank samples the request in the cycle after the partition's pin
+  // register drives it, and the record leaves the bank register one cycle
+  // later, two cycles after the request.
+  logic [PARTITIONS-1:0] read_valid;
+  logic [PARTITIONS-1:0] read_odd;
+  logic [PARTITIONS-1:0] response_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid        <= '0;
+      idx_rd_resp_valid <= '0;
+    end else begin
+      read_valid        <= idx_rd_req_valid;
+      idx_rd_resp_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PARTITIONS; k++) begin
+      read_odd[k]     <= idx_rd_req_group[k*GROUP_INDEX_BITS];
+      response_odd[k] <= read_odd[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PARTITIONS; k++) begin
+      idx_rd_resp_record[k*64 +: 64] = response_odd[k] ? bank_rdata[2*k + 1] : bank_rdata[2*k];
+    end
+  end
+
+endmodule
