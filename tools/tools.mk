@@ -1,0 +1,89 @@
+# ============================================================================
+# tools.mk
+# Commands and options of the implementation tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_TOOL    := gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT  := tools/synth.tcl
+
+# The run record makes the exit code tell a refused input from a finished run.
+SYNTH          = $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+PNR_THREADS   ?= 4
+PNR           := laypnr
+PNR_FLAGS     := -no_init -exit -threads $(PNR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM           := poppy
+SIM_RUN       := $(SIM) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV           := eqcheck
+EQUIV_THREADS   ?= 4
+EQUIV_WALL      ?= 3600
+EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
+EQUIV_CONSTANTS ?=
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+EQUIV_DIR        = $(abspath $(realpath $(BUILD)))/equiv/$(notdir $(SYNTH_DIR))
+EQUIV_CLOCKS     = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' \
+                   designs/$(LEVEL).json)
+
+EQUIV_RESETS     = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+                   print(*[r["port"] + ": " + str(int(r["active"] == "high")) for r in [d["reset"]] + d.get("more_resets", [])], sep=", ")' \
+                   designs/$(LEVEL).json)
+
+# The specification's shortest core reset
+EQUIV_RESET_CYCLES ?= 16
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv
+.SECONDEXPANSION:
+
+# The netlist against the RTL, with the hardened blocks and SRAMs compared at
+# their pins
+equiv: $$(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(SYNTH_TOOL) ref --top $(LEVEL) $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.f)) \
+	    $(addprefix --blackbox ,$(shell cat $(SYNTH_DIR)/blocks.f)) $(if $(LANES),-D CCE_LANES=$(LANES)) \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(LEVEL)"; \
+	  echo "verilog_design2_top: $(LEVEL)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(shell cat $(SYNTH_DIR)/libraries.f)))]"; \
+	  echo "mode: replace"; \
+	  if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(EQUIV_CLOCKS)))]"; \
+	  $(if $(word 2,$(EQUIV_CLOCKS)),echo "control_rule: off";) \
+	  $(if $(EQUIV_CONSTANTS),echo "constants: {$(EQUIV_CONSTANTS)}";) \
+	  echo "reset: {$(EQUIV_RESETS)}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || (tail -n 5 eqcheck.out; exit 1)
+	grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out
