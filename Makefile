@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off of the compression engine
+# ============================================================================
+
+LEVEL  ?= cce_partition
+LEVELS := cce_partition cce_top
+BUILD  := build
+JOBS   ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# The physical stages come from the layout flow once it is in place.
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+.DELETE_ON_ERROR:
+.PHONY: synth lanes2 model-test cases test early signoff layout
+
+# A list from a design description, such as its files or its bench's files
+DESIGN_LIST = python3 -c 'import functools, json, sys; \
+              print(*functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))), sep="\n")'
+
+SIM_MODELS := models/sram/fakeram_256x128.v models/sram/fakeram_256x64.v models/cells/ICGx2_ASAP7_75t_R.sv
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# LANES=2 builds the partition at two lanes, beside the main netlist.
+SYNTH_DIR      := $(BUILD)/synth/$(LEVEL)$(if $(LANES),_lanes$(LANES))
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(LEVEL).v
+SYNTH_RTL      := $(shell $(DESIGN_LIST) designs/$(LEVEL).json files)
+PARTITION_VIEW := $(wildcard $(BUILD)/cce_partition/abstract/cce_partition_SS.lib)
+SYNTH_VIEWS    := $(if $(filter cce_top,$(LEVEL)),$(PARTITION_VIEW))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): designs/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.sdc $(SYNTH_VIEWS) \
+                  tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(DESIGN_LIST) designs/$(LEVEL).json files  > $(SYNTH_DIR)/files.f
+	$(DESIGN_LIST) designs/$(LEVEL).json macros > $(SYNTH_DIR)/macros.f
+	$(call SYNTH,$(SYNTH_DIR)) level=$(LEVEL) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
+	    $(if $(LANES),lanes=$(LANES)) $(if $(SYNTH_VIEWS),views=$(SYNTH_VIEWS)) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h -E 'FLOW-040|SLVT share' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Two-lane bench build
+# ----------------------------------------------------------------------------
+# The stream tests of the top bench, on the RTL at LANES = 2. A run passes
+# when its last line before the simulator's own report is BENCH PASS.
+LANES2_DIR   := $(BUILD)/lanes2
+LANES2_TESTS ?= workload roundtrip lengths vectors random
+TOP_RTL      := $(shell $(DESIGN_LIST) designs/cce_top.json files)
+TOP_BENCH    := $(shell $(DESIGN_LIST) designs/cce_top.json bench files)
+
+$(LANES2_DIR)/Vcce_tb: designs/cce_top.json $(TOP_RTL) $(TOP_BENCH) $(SIM_MODELS)
+	mkdir -p $(LANES2_DIR)
+	verilator --binary --timing -Wno-fatal -j $(JOBS) +define+CCE_LANES=2 --top-module cce_tb \
+	    -Mdir $(LANES2_DIR) $(TOP_RTL) $(SIM_MODELS) $(TOP_BENCH) > $(LANES2_DIR)/build.log 2>&1 \
+	    || (tail -n 20 $(LANES2_DIR)/build.log; exit 1)
+
+lanes2: $(LANES2_DIR)/Vcce_tb
+	@status=0; \
+	for test in $(LANES2_TESTS); do \
+	    log=$(LANES2_DIR)/$$test.log; \
+	    $(LANES2_DIR)/Vcce_tb +test=$$test +period_ns=0.6667 > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$test"; \
+	    else \
+	        echo "FAIL $$test ($$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+model-test:
+	python3 -m unittest discover model
+
+cases:
+	python3 model/make_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Sources alone: the locked limits, the design descriptions and the bench
+test: $(addprefix test-,$(LEVELS))
+
+test-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/test_$*
+
+# Constraints and taps on the placed design, else on the synthesized netlist
+early: $(addprefix early-,$(LEVELS))
+
+early-%:
+	signoff run signoff/$*.toml -j $(JOBS) --out $(BUILD)/signoff/early_$* \
+	    --early $(firstword $(wildcard $(BUILD)/$*/placed.def) $(BUILD)/synth/$*/$*.v)
+
+# Every level from the sources to its layout, the partition first, since the
+# top takes the partition's views
+LAYOUT_TARGETS_cce_partition ?= repair abstract
+LAYOUT_TARGETS_cce_top       ?= repair
+
+layout:
+	$(if $(wildcard flow/flow.mk),,$(error the layout flow (flow/flow.mk) is not in place))
+	$(MAKE) $(LAYOUT_TARGETS_$(LEVEL)) LEVEL=$(LEVEL)
+
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) synth LEVEL=$$level && $(MAKE) layout LEVEL=$$level && \
+	    signoff run signoff/$$level.toml -j $(JOBS) || status=1; \
+	done; \
+	exit $$status
