@@ -28,6 +28,22 @@ module cce_reset_sync (
   end
 
   // Scan shift bypasses the synchronizer
-  assign rst_n_out = test_mode ? rst_n_in : assert_stage[1];
+  // The bypass is built from kit cells because synthesis otherwise adds a
+  // consensus term to the mux, and case analysis on test_mode then no longer
+  // cuts the raw reset from the logic behind it.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional_mode),
+    .B2 (assert_stage[1]),
+    .Y  (rst_n_out)
+  );
 
 endmodule
