@@ -18,13 +18,13 @@ include flow/flow.mk
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: synth lanes2 model-test cases test early signoff layout
+.PHONY: synth lanes2 lanes4 model-test cases test early signoff layout
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
               print(*functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))), sep="\n")'
 
-SIM_MODELS := models/sram/fakeram_256x128.v models/sram/fakeram_256x64.v models/cells/ICGx2_ASAP7_75t_R.sv
+SIM_MODELS := models/sram/fakeram_256x128.v models/sram/fakeram_256x64.v $(wildcard models/cells/*.sv)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -49,30 +49,30 @@ $(SYNTH_NETLIST): designs/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.s
 	grep -h -E 'FLOW-040|SLVT share' $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
-# Two-lane bench build
+# Bench builds at each lane count
 # ----------------------------------------------------------------------------
-# The stream tests of the top bench, on the RTL at LANES = 2. A run passes
-# when its last line before the simulator's own report is BENCH PASS.
-LANES2_DIR   := $(BUILD)/lanes2
-LANES2_TESTS ?= workload roundtrip lengths vectors random
-TOP_RTL      := $(shell $(DESIGN_LIST) designs/cce_top.json files)
-TOP_BENCH    := $(shell $(DESIGN_LIST) designs/cce_top.json bench files)
+# The stream tests of the top bench, on the RTL at LANES = 2 or 4, whatever
+# the default of the package. A run passes when its last line before the
+# simulator's own report is BENCH PASS.
+LANES_TESTS ?= workload roundtrip lengths vectors random
+TOP_RTL     := $(shell $(DESIGN_LIST) designs/cce_top.json files)
+TOP_BENCH   := $(shell $(DESIGN_LIST) designs/cce_top.json bench files)
 
-$(LANES2_DIR)/Vcce_tb: designs/cce_top.json $(TOP_RTL) $(TOP_BENCH) $(SIM_MODELS)
-	mkdir -p $(LANES2_DIR)
-	verilator --binary --timing -Wno-fatal -j $(JOBS) +define+CCE_LANES=2 --top-module cce_tb \
-	    -Mdir $(LANES2_DIR) $(TOP_RTL) $(SIM_MODELS) $(TOP_BENCH) > $(LANES2_DIR)/build.log 2>&1 \
-	    || (tail -n 20 $(LANES2_DIR)/build.log; exit 1)
+$(BUILD)/lanes%/Vcce_tb: designs/cce_top.json $(TOP_RTL) $(TOP_BENCH) $(SIM_MODELS)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(JOBS) +define+CCE_LANES=$* --top-module cce_tb \
+	    -Mdir $(@D) $(TOP_RTL) $(SIM_MODELS) $(TOP_BENCH) > $(@D)/build.log 2>&1 \
+	    || (tail -n 20 $(@D)/build.log; exit 1)
 
-lanes2: $(LANES2_DIR)/Vcce_tb
+lanes2 lanes4: lanes%: $(BUILD)/lanes%/Vcce_tb
 	@status=0; \
-	for test in $(LANES2_TESTS); do \
-	    log=$(LANES2_DIR)/$$test.log; \
-	    $(LANES2_DIR)/Vcce_tb +test=$$test +period_ns=0.6667 > $$log 2>&1; \
+	for test in $(LANES_TESTS); do \
+	    log=$(BUILD)/lanes$*/$$test.log; \
+	    $(BUILD)/lanes$*/Vcce_tb +test=$$test +period_ns=0.6667 > $$log 2>&1; \
 	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "PASS $$test"; \
+	        echo "PASS lanes$* $$test"; \
 	    else \
-	        echo "FAIL $$test ($$log)"; status=1; \
+	        echo "FAIL lanes$* $$test ($$log)"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

@@ -4,7 +4,7 @@
 // ============================================================================
 
 `ifndef CCE_LANES
-`define CCE_LANES 4
+`define CCE_LANES 2
 `endif
 
 package cce_pkg;
