@@ -280,7 +280,8 @@ placed in a region at the partition centre.
 4.4 Restore stages
 ------------------
 
-The restore path from the index bank to the network port is given below. The
+The restore path from the index bank to the network port is given below,
+counted from the cycle in which the index bank samples the read address. The
 index record locates its group, so the restore has no offset loop.
 
 ======  ======================================================================
@@ -288,13 +289,19 @@ Cycle   Work
 ======  ======================================================================
 0       the index bank samples the read address
 1       read data registered at the top
-2       record registered at the partition pin, queued
-3       group start and prefix offsets from the record's sizes
-4 to 6  two-row group window shifted to the start, sectors extracted at the
-        prefix offsets, fields extracted by mode and mask
-7       reference added, reference register written
+2       record in the partition's pin register; start and prefix offsets
+        formed and written to the 6-entry record queue
+3       queue head checked against the 3-row window, group issued, window
+        slides by a row
+4       the group's two rows picked and shifted in 16-unit steps
+5       each lane's sector cut at its fine offset
+6       mask count, field positions and field extraction
+7       sign extension, reference or base add, reference registers written
 8       ``net_restore_*`` port register
 ======  ======================================================================
+
+With ``LANES`` = 2 a group is served in two halves, so its beat reaches the
+port one cycle later.
 
 The requirement is 11 cycles. Section 9.3 says how the bench measures it.
 
@@ -310,10 +317,17 @@ In a save, the drain takes a full row straight from the staging window
 whenever no older row waits in the ring. A row is written to the ring only
 when the staging window would otherwise overflow, and once a row waits in the
 ring every younger row goes through the ring too, so rows leave in order. The
-drain sends one line a cycle.
+drain sends one line a cycle. Once rows wait in the ring, younger rows
+follow them into the ring in free port cycles, so the window does not become
+urgent during a long RAW run. An urgent write has priority over a read.
 
-In a restore, the fill passes lines into the unpacker's prefetch window while
-it has room, and the ring holds the rest. Only backlog uses the SRAM port, so
+In a restore, the fill passes rows into the unpacker's prefetch window while
+it has room, and the ring holds the rest. Ring rows are read ahead. With
+``LANES`` = 4 a 3-row queue in front of the window takes ring rows that the
+window cannot take at once, because the one ring port, shared with the fill,
+cannot otherwise follow a RAW run that takes a row every cycle (3.19 sectors
+per cycle without it). With ``LANES`` = 2 a group takes two cycles and the
+queue is not built. Only backlog uses the SRAM port, so
 a run of five RAW groups between compressible ones, at 2:1 overall, keeps full
 rate in both directions.
 
@@ -476,7 +490,22 @@ SLVT  59 to 76 ps     20 ps     666.7 - 76 - 20 - 70 = 501
 --------------------------
 
 Every partition port is registered at its pin. The partition's budgets
-follow from the top's port delays plus the top's own port buffer and wire.
+follow from the top's port delays plus the top's own port buffer and wire,
+and are counted, like the top's, from the mean clock arrival at the
+registers. They are given below in picoseconds (minimum 0 in every case).
+
+==================  ==========  ==================================================  =========
+Ports               Top delay   Top's own share                                     Partition
+==================  ==========  ==================================================  =========
+``net_``            300         port buffer 30, 15 to 20 um of wire, 20 of offset   360
+``mf_``             235         60 for partitions 2 and 3, which run straight to    295
+                                the notch edges (0 and 1 have the fabric pipe)
+``cfg_``, ``idx_``  registers   clock to output 130 and 270 of wire                 400
+``rst_n``           register    the synchronizer's output; ``mf_link_up`` follows   260 (in)
+                                it in the same cycle, with 295 out and 90 inside
+``scan_`` (func)    100         up to 200 of scan routing                           300
+every port (shift)  2000        up to 300 to partition 3's control corner           2300
+==================  ==========  ==================================================  =========
 
 9.3 Throughput and latency figures
 ----------------------------------
@@ -503,6 +532,23 @@ The first synthesis of the partition at ``LANES`` = 4 is counted, and
 ``LANES`` is then set to whichever of 2 and 4 gives the count nearest 72,000.
 ``LANES`` is a parameter of ``cce_partition`` whose default comes from
 ``cce_pkg``. The format does not depend on it.
+
+The counts of the first syntheses are given below (run ``synth-1`` of
+runs/).
+
+=======  ==========  ==============  ======================
+LANES    Cells       Registers       Area (um2, with SRAMs)
+=======  ==========  ==============  ======================
+4        173,040     29,673          34,396
+2        117,080     not recorded    27,762
+=======  ==========  ==============  ======================
+
+``LANES`` is therefore 2, and the planned size of the partition is corrected
+to the measured count. The excess over the estimate comes mostly from
+registers: an ASAP7 flip-flop has only an inverted output and no enable, so
+each register bit costs about three cells, and the design holds about 24,000
+register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
+sectors a cycle in each direction, and saves keep that rate at 2:1.
 
 11 Raw-fallback change
 ======================
