@@ -176,7 +176,11 @@ Offset   Name                  Access  Reset        Fields
 ``clear_status`` clears all four, a ``save_start`` that is taken clears
 ``save_done`` and ``overflow``, and a ``restore_start`` that is taken clears
 ``restore_done``. ``SAVE_UNITS`` and ``SAVE_GROUPS`` are written when a save
-completes. Unused bits read zero.
+completes. Unused bits read zero. A completion, an overflow or a refused
+start in the same cycle as ``clear_status`` stays set. The base addresses,
+``RESTORE_UNITS`` and ``RESTORE_GROUPS`` are copied when a start is taken,
+so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
+exceed 131,072, and a larger value is not checked.
 
 5 Ordering and outcomes
 =======================
