@@ -132,7 +132,7 @@ module cce_index
     );
 
     // One partition access per bank and cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_hit && read_hit));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_hit && read_hit));
   end
 
   // ==========================================================================
