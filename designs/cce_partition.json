@@ -20,9 +20,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667}
+    {
+      "port": "clk",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cce_tb",
     "instance": "dut.u_partition_0",
@@ -40,7 +48,9 @@
       "tb/cce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,17 +61,25 @@
       "+test=lengths",
       "+test=registers",
       "+test=vectors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cce_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/cce_partition_func.sdc"]
+    "sdc": [
+      "constraints/cce_partition_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,12 +28,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.6667, "target_ns": 0.6667},
-    {"port": "axi_clk", "period_ns": 1.3334, "target_ns": 1.3334}
+    {
+      "port": "clk",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.3334,
+      "target_ns": 1.3334
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cce_tb",
@@ -43,7 +59,9 @@
       "tb/cce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -54,17 +72,27 @@
       "+test=lengths",
       "+test=registers",
       "+test=vectors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cce_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "cce_partition"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "cce_partition"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/cce_top_func.sdc"]
+    "sdc": [
+      "constraints/cce_top_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
