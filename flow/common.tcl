@@ -1,0 +1,169 @@
+# =============================================================================
+# common.tcl
+# Kit, design and settings shared by every stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Level, paths and settings
+# -----------------------------------------------------------------------------
+set started   [clock seconds]
+set level     $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set reports   $build_dir/reports
+file mkdir $reports
+
+source flow/settings/$level.tcl
+
+if {[info exists ::env(NETLIST)]} {
+  set design(netlist) $::env(NETLIST)
+}
+if {[info exists ::env(SDC_FILE)]} {
+  set design(sdc) $::env(SDC_FILE)
+}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $design(vts) { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+
+# One Liberty file per cell group and Vt; the oldest issue where the kit has two.
+proc kit_liberty_files {corner} {
+  set files {}
+  foreach vt $::design(vts) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*]]
+      lappend files [lindex $found 0]
+    }
+  }
+  return $files
+}
+
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $::design(macro_lefs) {
+    read_lef $lef
+  }
+}
+
+proc read_kit_liberty {corner} {
+  foreach lib [kit_liberty_files $corner] {
+    read_liberty $lib
+  }
+  foreach lib $::design(macro_libs) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan twins
+# -----------------------------------------------------------------------------
+# A flip-flop's scan twin has the same drive, Vt and clock edge.
+proc scan_twin {master} {
+  set name [$master getName]
+  foreach {plain scan} $::scan(swap) {
+    if {[string match ${plain}x* $name]} {
+      return [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
+    }
+  }
+  return NULL
+}
+
+# -----------------------------------------------------------------------------
+# Offset loop cells
+# -----------------------------------------------------------------------------
+# Synthesis keeps names on registers only, so the loop is the named registers
+# and the logic in front of the accumulator's own, back to other registers.
+# A gate joins only when all its loads are in the loop, so the reset and clear
+# trees that also feed the rest of the partition stay out, and so do the
+# copies' inputs from the lanes. Clock, scan and macro pins end the search.
+proc loop_cells {patterns cones} {
+  set members {}
+  set queue   {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string first $pattern [$inst getName]] >= 0} {
+        dict set members $inst 1
+        break
+      }
+    }
+    foreach pattern $cones {
+      if {[string first $pattern [$inst getName]] >= 0} {
+        lappend queue $inst
+        break
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set inst  [lindex $queue end]
+    set queue [lreplace $queue end end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $members $source] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"} continue
+        if {![loads_within $source $members]} continue
+        dict set members $source 1
+        lappend queue $source
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+proc loads_within {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return 0 }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# -----------------------------------------------------------------------------
+# Timing set-up of a loaded design
+# -----------------------------------------------------------------------------
+proc read_constraints {} {
+  read_sdc $::design(sdc)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::design(clock_wire_layer)
+  set_routing_layers -signal $::design(min_layer)-$::design(max_layer) \
+                     -clock $::design(min_clock_layer)-$::design(max_layer)
+  set_dont_use $::design(dont_use)
+}
+
+# -----------------------------------------------------------------------------
+# Tool hooks
+# -----------------------------------------------------------------------------
+# Settings that only the installed tool knows stand in a folder of its own,
+# named by FLOW_HOOKS, one file per stage; a stage without one runs as written.
+proc source_hook {stage} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Stage databases
+# -----------------------------------------------------------------------------
+proc open_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_kit_liberty $::corner
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  puts [format "stage %s: %d s" $name [expr {[clock seconds] - $::started}]]
+}

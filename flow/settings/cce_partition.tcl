@@ -1,0 +1,121 @@
+# =============================================================================
+# cce_partition.tcl
+# Partition sizes and settings by flow stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set design(netlist)           build/synth/cce_partition/cce_partition.v
+set design(sdc)               constraints/cce_partition_func.sdc
+set design(vts)               {R L SL}
+set design(site)              asap7sc7p5t
+set design(macro_lefs)        [list $platform/lef/fakeram_256x128.lef]
+set design(macro_libs)        [list $platform/lib/NLDM/fakeram_256x128.lib]
+set design(min_layer)         M2
+set design(min_clock_layer)   M4
+set design(max_layer)         M6
+set design(supply_layer)      M6
+set design(clock_wire_layer)  M5
+set design(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The core holds the cells after scan swap, grown by the clock tree, repair and
+# hold buffers still to come, plus macros and taps, at the final utilization.
+set floorplan(utilization)    0.63
+set floorplan(cell_growth)    1.15
+set floorplan(tap_share)      0.008
+set floorplan(aspect)         0.97
+set floorplan(margin)         2.16
+set floorplan(fabric_strip)   19.98
+# A pin channel takes the hold buffers of two banks' 138 inputs, about five
+# each, beside the read data registers.
+set floorplan(pin_channel)    14.58
+set floorplan(macro_halo)     1.08
+set floorplan(bank_index)     {g_bank\\?\[([0-9]+)}
+set floorplan(bank_pairs)     {{0 4} {1 5} {2 6} {3 7}}
+set floorplan(centre_cells)   {u_packer.u_offset_accumulator size_copy mode_copy}
+set floorplan(centre_cones)   {u_packer.u_offset_accumulator}
+# Over half of the fenced sites stay free for the raw-fallback ECO.
+set floorplan(centre_density) 0.45
+set floorplan(tap_cell)       TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)   25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pins(edge_layer)          M5
+set pins(side_layer)          M4
+set pins(corner_keepout)      3.0
+set pins(control_pitch)       0.144
+set pins(control)             {clk rst_n scan_en test_mode scan_in* scan_out* cfg_* idx_*}
+set pins(stream_handshake)    {net_save_valid net_save_ready net_save_last
+                              net_restore_valid net_restore_ready net_restore_last}
+set pins(fabric_control)      {mf_wr_valid mf_wr_credit mf_link_up mf_rd_req_valid
+                              mf_rd_req_credit mf_rd_resp_valid mf_wr_addr* mf_rd_req_addr*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set pdn(rail_width)           0.018
+set pdn(rail_pitch)           0.54
+set pdn(m5_width)             0.12
+set pdn(m5_spacing)           0.072
+set pdn(m5_pitch)             5.4
+set pdn(m5_offset)            0.300
+set pdn(m6_width)             0.288
+set pdn(m6_spacing)           0.096
+set pdn(m6_pitch)             5.4
+set pdn(m6_offset)            0.513
+set pdn(macro_halo)           1.08
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan(enable)              scan_en
+set scan(in_port)             scan_in
+set scan(out_port)            scan_out
+set scan(chains)              {clk 8}
+set scan(first_chain)         0
+set scan(band_height)         2.16
+set scan(tie_cells)           TIE*
+set scan(port_buffer)         BUFx2_ASAP7_75t_R
+set scan(swap)                {DFFHQN SDFH DFFLQN SDFL}
+set scan(no_chain_end)        {*reset_sync*}
+set scan(enable_fanout)       32
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place(density)            0.62
+set place(seed)               1
+
+# -----------------------------------------------------------------------------
+# Repair and timing report
+# -----------------------------------------------------------------------------
+set repair(slew_margin)       10
+set repair(cap_margin)        10
+set repair(max_wire_length)   60
+set repair(paths)             20
+set repair(wns_target)        -33.0
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+set abstract(source)          6_repair
+set abstract(corners)         {SS TT FF}
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+set check(utilization)        {0.50 0.63}
+set check(density_slack)      0.05
+set check(control_span)       40.0
+set check(chain_balance)      1.05
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+set image(width)              1600

@@ -1,0 +1,118 @@
+# =============================================================================
+# cce_top.tcl
+# Top sizes and settings by flow stage
+# =============================================================================
+
+set partition_views [file join [file dirname $build_dir] cce_partition abstract]
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set design(netlist)           build/synth/cce_top/cce_top.v
+set design(sdc)               constraints/cce_top_func.sdc
+set design(vts)               {R L SL}
+set design(site)              asap7sc7p5t
+set design(macro_lefs)        [list $platform/lef/fakeram_256x64.lef $partition_views/cce_partition.lef]
+set design(macro_libs)        [list $platform/lib/NLDM/fakeram_256x64.lib $partition_views/cce_partition_CORNER.lib]
+set design(min_layer)         M2
+set design(min_clock_layer)   M4
+set design(max_layer)         M7
+set design(supply_layer)      M7
+set design(clock_wire_layer)  M5
+set design(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The partitions stand along the south edge over the port buffer strip. The
+# notch's south edge lies one fabric strip above them, at 55 % of the height.
+set floorplan(partitions)     {u_partition_0 MY u_partition_1 MY u_partition_2 R0 u_partition_3 R0}
+set floorplan(margin)         2.16
+set floorplan(side_margin)    6.0
+set floorplan(port_strip)     15.0
+set floorplan(fabric_strip)   12.0
+set floorplan(channel)        10.0
+set floorplan(notch_width)    0.40
+set floorplan(notch_height)   0.45
+set floorplan(macro_halo)     1.08
+set floorplan(bank_index)     {g_bank\\?\[([0-9]+)}
+set floorplan(bank_channel)   10.8
+set floorplan(bank_gap)       8.64
+set floorplan(arm_end_bank)   3
+set floorplan(tap_cell)       TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)   25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pins(edge_layer)          M5
+set pins(side_layers)         {M4 M6}
+set pins(corner_keepout)      3.0
+set pins(side_pitch)          0.144
+set pins(notch_pin_length)    0.084
+set pins(south_notch)         {u_partition_2 u_partition_3}
+set pins(west_notch)          {u_partition_1 u_partition_0}
+set pins(axi)                 {s_axi_*}
+set pins(west)                {clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set pdn(rail_width)           0.018
+set pdn(rail_pitch)           0.54
+set pdn(m5_width)             0.12
+set pdn(m5_spacing)           0.072
+set pdn(m5_pitch)             5.4
+set pdn(m5_offset)            0.300
+set pdn(m6_width)             0.288
+set pdn(m6_spacing)           0.096
+set pdn(m6_pitch)             5.4
+set pdn(m6_offset)            0.513
+set pdn(m7_width)             0.544
+set pdn(m7_spacing)           0.128
+set pdn(m7_pitch)             10.8
+set pdn(m7_offset)            2.0
+set pdn(m7_cut_pitch)         0.078
+set pdn(macro_halo)           1.08
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan(enable)              scan_en
+set scan(in_port)             scan_in
+set scan(out_port)            scan_out
+set scan(chains)              {clk 3 axi_clk 1}
+set scan(first_chain)         32
+set scan(block_chains)        {u_partition_0 0 8 u_partition_1 8 8 u_partition_2 16 8 u_partition_3 24 8}
+set scan(band_height)         2.16
+set scan(swap)                {DFFHQN SDFH DFFLQN SDFL}
+set scan(no_chain_end)        {*reset_sync*}
+set scan(tie_cells)           TIE*
+set scan(port_buffer)         BUFx2_ASAP7_75t_R
+set scan(enable_fanout)       32
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place(density)            0.60
+set place(seed)               1
+
+# -----------------------------------------------------------------------------
+# Repair and timing report
+# -----------------------------------------------------------------------------
+set repair(slew_margin)       10
+set repair(cap_margin)        10
+set repair(max_wire_length)   60
+set repair(paths)             20
+set repair(wns_target)        -33.0
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+set check(chain_balance)      1.10
+set check(max_channel)        12.0
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+set image(width)              4000
