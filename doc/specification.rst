@@ -197,8 +197,8 @@ bits in one write counts as a start while busy.
 -----------
 
 Credits start at zero after reset. ``mf_link_up`` rises once the partition has
-left reset and can count credits, and falls in the cycle in which its reset
-asserts. The memory-fabric hub sends its initial credits only after it sees
+left reset and can count credits, and falls at the first clock edge after its
+reset pin asserts, one cycle before the credit counters clear. The memory-fabric hub sends its initial credits only after it sees
 ``mf_link_up`` high: exactly 16 write credits and 16 read-request credits,
 each as a one-cycle pulse, at the earliest in the cycle after it sees the
 rise.

@@ -24,12 +24,15 @@ module cce_config_bridge
   input  logic                     axi_rst_n_core,
 
   // Configuration bus
-  output logic [PARTITIONS-1:0]    cfg_valid,
+  output logic [PARTITIONS-1:0]    part_valid,
+  output logic [PARTITIONS-1:0]    part_write,
+  output logic [6*PARTITIONS-1:0]  part_addr,
+  output logic [32*PARTITIONS-1:0] part_wdata,
+  input  logic [32*PARTITIONS-1:0] part_rdata,
+  input  logic [PARTITIONS-1:0]    part_ack,
   output logic                     cfg_write,
   output logic [5:0]               cfg_addr,
   output logic [31:0]              cfg_wdata,
-  input  logic [32*PARTITIONS-1:0] cfg_rdata,
-  input  logic [PARTITIONS-1:0]    cfg_ack,
 
   // Top registers
   output logic                     regs_valid,
@@ -109,19 +112,23 @@ module cce_config_bridge
     end
   end
 
+  // Partition answers, one register stage from the partition pins
+  logic [PARTITIONS-1:0]    part_ack_q;
+  logic [32*PARTITIONS-1:0] part_rdata_q;
+
   // Answer of the selected target
   logic [TARGETS-1:0] acks;
   logic               target_ack;
   logic [31:0]        target_rdata;
 
-  assign acks       = {index_ack, regs_ack, cfg_ack};
+  assign acks       = {index_ack, regs_ack, part_ack_q};
   assign target_ack = |(target & acks);
 
   always_comb begin
     target_rdata = '0;
     for (int k = 0; k < PARTITIONS; k++) begin
       if (target[k]) begin
-        target_rdata = target_rdata | cfg_rdata[32*k +: 32];
+        target_rdata = target_rdata | part_rdata_q[32*k +: 32];
       end
     end
     if (target[TARGET_REGS]) begin
@@ -178,8 +185,30 @@ module cce_config_bridge
   // Target buses
   // ==========================================================================
 
+  // Partition buses
+  // The far partitions stand up to 700 um from the bridge, so each partition
+  // gets its own request and answer registers, which placement puts on the
+  // way. A partition then answers two cycles later, within the bridge's wait.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      part_valid <= '0;
+      part_ack_q <= '0;
+    end else begin
+      part_valid <= strobe[PARTITIONS-1:0];
+      part_ack_q <= part_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PARTITIONS; k++) begin
+      part_write[k]            <= write;
+      part_addr[6*k +: 6]      <= addr[7:2];
+      part_wdata[32*k +: 32]   <= wdata;
+      part_rdata_q[32*k +: 32] <= part_rdata[32*k +: 32];
+    end
+  end
+
   // Valid outputs fall with either synchronized reset
-  assign cfg_valid   = strobe[PARTITIONS-1:0] & {PARTITIONS{core_rst_n}};
   assign regs_valid  = strobe[TARGET_REGS] & core_rst_n;
   assign index_valid = strobe[TARGET_INDEX] & core_rst_n;
   assign cfg_write   = write;

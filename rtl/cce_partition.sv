@@ -80,9 +80,15 @@ module cce_partition
     link_up    <= rst_n_pin;
   end
 
-  // The link drops in the first cycle of a reset, ahead of the pin register,
-  // so that the hub sends no credit that the reset would lose.
-  assign mf_link_up = link_up && rst_n;
+  // The link output has a register of its own at the pin, which drops it at
+  // the first edge of a reset, one cycle before the credit counters clear.
+  logic link_up_port;
+
+  always_ff @(posedge clk) begin
+    link_up_port <= link_up && rst_n;
+  end
+
+  assign mf_link_up = link_up_port;
 
   // ==========================================================================
   // Engine clocks
