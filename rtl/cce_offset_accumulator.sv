@@ -37,39 +37,29 @@ module cce_offset_accumulator
   // Carry-save stage
   // ==========================================================================
 
-  // A chain of 3:2 compressors takes the offset and the first two sizes, then
-  // one more size at each level, so five operands need three levels. The
-  // partial sums of the chain also give the lane start positions.
-  logic [LANES-1:1][LOW_BITS-1:0] partial_sum;
-  logic [LANES-1:1][LOW_BITS-1:0] partial_carry;
-  logic [LOW_BITS-1:0]            offset_low;
+  // The offset and the sizes enter one multi-operand sum of 9 bits, which
+  // synthesis builds as a carry-save tree and one fast adder. It is left
+  // whole because 3:2 compressors written out by hand map onto the kit's
+  // full-adder cells, which are slower than the tree that synthesis builds.
+  logic [LOW_BITS-1:0] low_next;
 
-  assign offset_low       = {1'b0, offset_q[7:0]};
-  assign partial_sum[1]   = offset_low ^ operand[0] ^ operand[1];
-  assign partial_carry[1] = ((offset_low & operand[0]) |
-                             (offset_low & operand[1]) |
-                             (operand[0] & operand[1])) << 1;
-
-  for (genvar k = 2; k < LANES; k++) begin : g_compress
-    assign partial_sum[k]   = partial_sum[k-1] ^ partial_carry[k-1] ^ operand[k];
-    assign partial_carry[k] = ((partial_sum[k-1] & partial_carry[k-1]) |
-                               (partial_sum[k-1] & operand[k]) |
-                               (partial_carry[k-1] & operand[k])) << 1;
+  always_comb begin
+    low_next = {1'b0, offset_q[7:0]};
+    for (int k = 0; k < LANES; k++) begin
+      low_next = low_next + operand[k];
+    end
   end
 
   // ==========================================================================
   // Carry-propagate and carry-select
   // ==========================================================================
 
-  // The low 9 bits take the one carry-propagate adder of the loop. The high
-  // part and its increment are both ready from the register, and the carry
-  // out of the low bits selects between them.
-  logic [LOW_BITS-1:0]    low_next;
+  // The high part and its increment are both ready from the register, and
+  // the carry out of the low bits selects between them.
   logic [HIGH_BITS-1:0]   high_next;
   logic [HIGH_BITS-1:0]   high_plus_one;
   logic [OFFSET_BITS-1:0] offset_next;
 
-  assign low_next      = partial_sum[LANES-1] + partial_carry[LANES-1];
   assign high_plus_one = offset_q[OFFSET_BITS-1:8] + HIGH_BITS'(1);
   assign high_next     = low_next[8] ? high_plus_one : offset_q[OFFSET_BITS-1:8];
   assign offset_next   = {high_next, low_next[7:0]};
@@ -87,16 +77,23 @@ module cce_offset_accumulator
   // ==========================================================================
 
   // Lane k starts at the offset plus the sizes of lanes 0 to k-1, within the
-  // row (modulo 256 units).
-  logic [7:0] second_start;
+  // row (modulo 256 units). The size prefixes are summed apart from the
+  // offset, so that synthesis does not share them with the loop's sum and
+  // lengthen the loop.
+  logic [LANES-1:0][7:0] prefix;
+  logic [LANES-1:0][7:0] start;
 
-  assign second_start     = offset_q[7:0] + operand[0][7:0];
-  assign lane_start[7:0]  = offset_q[7:0];
-  assign lane_start[15:8] = second_start;
-
-  for (genvar k = 2; k < LANES; k++) begin : g_start
-    assign lane_start[8*k +: 8] = partial_sum[k-1][7:0] + partial_carry[k-1][7:0];
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      prefix[k] = 8'h00;
+      for (int j = 0; j < k; j++) begin
+        prefix[k] = prefix[k] + operand[j][7:0];
+      end
+      start[k] = offset_q[7:0] + prefix[k];
+    end
   end
+
+  assign lane_start = start;
 
   assign offset    = offset_q;
   assign row_cross = low_next[8];
