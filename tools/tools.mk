@@ -48,6 +48,17 @@ EQUIV_RESETS     = $(shell python3 -c 'import json, sys; d = json.load(open(sys.
 # The specification's shortest core reset
 EQUIV_RESET_CYCLES ?= 16
 
+# Every command that the flow and the checks call
+TOOLS_NEEDED := $(SYNTH_TOOL) $(PNR) $(SIM) $(EQUIV) signoff openroad verilator yosys python3
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for tool in $(TOOLS_NEEDED); do \
+	    if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "MISSING $$tool"; status=1; fi; \
+	done; \
+	exit $$status
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
