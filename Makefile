@@ -18,7 +18,7 @@ include flow/flow.mk
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: synth lanes2 lanes4 model-test cases test early signoff layout
+.PHONY: ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -110,6 +110,21 @@ LAYOUT_TARGETS_cce_top       ?= repair
 layout:
 	$(if $(wildcard flow/flow.mk),,$(error the layout flow (flow/flow.mk) is not in place))
 	$(MAKE) $(LAYOUT_TARGETS_$(LEVEL)) LEVEL=$(LEVEL)
+
+# The flow of one level as far as it goes, for CI: synthesis, layout and the
+# layout picture
+ci-flow:
+	$(MAKE) synth LEVEL=$(LEVEL)
+	$(MAKE) layout LEVEL=$(LEVEL)
+	$(MAKE) image LEVEL=$(LEVEL)
+
+# The placed design of every level against the floorplan and scan targets
+check-floorplans:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) check-floorplan LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 signoff:
 	@status=0; \
