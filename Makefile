@@ -18,7 +18,7 @@ include flow/flow.mk
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout
+.PHONY: mutants ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -94,6 +94,10 @@ test: $(addprefix test-,$(LEVELS))
 
 test-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/test_$*
+
+# Mutants of the RTL against the bench (the top's bench tests every level)
+mutants:
+	signoff run signoff/cce_top.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/mutants_cce_top
 
 # Constraints and taps on the placed design, else on the synthesized netlist
 early: $(addprefix early-,$(LEVELS))
