@@ -24,9 +24,9 @@ place-1    20b4029   cce_partition  placement     -64.8     -41.7       --    --
 place-1    20b4029   cce_top        placement     -438      -89         --    --        --   on the LANES 4 views
 place-2    e69cbbd   cce_partition  placement     -30.6     -0.97       --    --        --   31,627, 121,968 cells
 place-2    e69cbbd   cce_top        placement     -342.6    -26.6       --    --        --   7,422 own cells
-place-3    9758330    cce_partition  placement     -49.6     -2.27       --    --        --   31,642, 120,490 cells
-place-3    9758330    cce_top        placement     -154.4    -36.8       --    --        --   7,4xx own cells
-bench-2    9758330    both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
+place-3    9758330   cce_partition  placement     -49.6     -2.27       --    --        --   31,642, 120,490 cells
+place-3    9758330   cce_top        placement     -154.4    -36.8       --    --        --   own cells
+bench-2    9758330   both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
                                                                                              latency 10 cycles
 =========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
 
