@@ -250,17 +250,24 @@ each, and the offset loop adds two sizes a cycle.
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-I0     port register of ``net_save_*``, skid buffer
-C1     word minus reference and word minus base (15 subtractors a lane)
+I0     port register of ``net_save_*``, one skid entry
+C1     head select, word minus reference and word minus base (15 subtractors
+       a lane), keeping the low 16 bits and two upper-half flags of each
 C2     fit flags for 4, 8 and 16 bits, the six candidate sizes
-C3     minimum of the sizes, mode choice, registered in the lane
-C4     size and mode registers, in the lane and as copies at the centre
+C3     minimum of the sizes and mode choice, registered in the lane
+       (``best_size_q``, ``best_mode_q``)
+C4     ``mode_q`` in the lane, and the size and mode copies at the centre
+       (``size_copy_q``, ``mode_copy_q``), all loaded straight from C3
 P1     running offset ``offset <= offset + size0 + size1 + size2 + size3``,
-       prefix offsets of the lanes, payload formatting
-P2     lane payloads shifted to their prefix offsets within the group
-P3     group shifted to the offset within the staging window
-W      full rows to the drain or the ring
+       lane start offsets, index record; payload items joined in the lane
+P2     payload shifted by bits 2 to 0 of its start offset
+P3     shift by bits 5 to 3 and placement by bits 7 and 6 into the staging
+       window, full-row accounting
 =====  ==========================================================================
+
+A single registered hold freezes the whole save pipeline. A beat accepted in
+cycle t is in the window at the end of cycle t+7, and its index record is
+valid in cycle t+6.
 
 The minimum is registered in C3 ahead of the size registers, outside the
 offset loop. The raw-fallback change of section 11 lands between C3 and C4,
