@@ -282,9 +282,7 @@ be added to it. The low 9 bits and the four sizes form one multi-operand sum,
 which synthesis builds as a carry-save tree and one fast adder, so the
 position within a row is on the fastest path. The high bits are a
 carry-select stage: ``offset_q[17:8]`` and its increment come straight from
-the register, and the carry out of the low bits picks one. A hand-written
-carry-save stage mapped onto the kit's slow full-adder cells and missed by
-72 ps before repair, against 19 ps for the multi-operand sum. The lane start
+the register, and the carry out of the low bits picks one. The lane start
 offsets are summed apart from the loop, from the same size copies.
 The accumulator and the size copies are
 placed in a region at the partition centre.
