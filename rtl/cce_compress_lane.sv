@@ -10,23 +10,25 @@ module cce_compress_lane
   localparam int PAYLOAD_UNITS = RAW_UNITS + 7,
   localparam int PAYLOAD_BITS  = 4 * PAYLOAD_UNITS
 ) (
-  input  logic                    clk,
-  input  logic                    save_start,
-  input  logic                    save_hold,
+  input  logic                          clk,
+  input  logic                          save_start,
+  input  logic                          save_hold,
+  input  logic                          choice_hold,
 
   // Sector from the ingress
-  input  logic                    group_valid,
-  input  logic                    group_stored,
-  input  logic                    group_half,
-  input  logic [SECTOR_BITS-1:0]  group_sector,
+  input  logic                          group_valid,
+  input  logic                          group_stored,
+  input  logic                          group_half,
+  input  logic [SECTOR_BITS/32-1:0]     group_half_words,
+  input  logic [SECTOR_BITS-1:0]        group_sector,
 
   // Choice, to the centre copies
-  output logic [SIZE_BITS-1:0]    best_size,
-  output logic [MODE_BITS-1:0]    best_mode,
+  output logic [SIZE_BITS-1:0]          best_size,
+  output logic [MODE_BITS-1:0]          best_mode,
 
   // Payload, to the packer
-  input  logic [2:0]              lane_shift,
-  output logic [PAYLOAD_BITS-1:0] lane_payload
+  input  logic [2:0]                    lane_shift,
+  output logic [PAYLOAD_BITS-1:0]       lane_payload
 );
 
   localparam int WORDS       = SECTOR_BITS / 32;
@@ -62,8 +64,11 @@ module cce_compress_lane
     end
   end
 
+  // Each word selects with its own copy of the phase
   if (POSITIONS == 2) begin : g_reference_two
-    assign reference = group_half ? reference_q[1] : reference_q[0];
+    for (genvar w = 0; w < SECTOR_BITS / 32; w++) begin : g_word
+      assign reference[32*w +: 32] = group_half_words[w] ? reference_q[1][32*w +: 32] : reference_q[0][32*w +: 32];
+    end
   end else begin : g_reference_one
     assign reference = reference_q[0];
   end
@@ -274,8 +279,13 @@ module cce_compress_lane
   logic [WORDS-1:0]       c4_escape;
 
   always_ff @(posedge clk) begin
+    if (!choice_hold) begin
+      mode_q <= best_mode_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (advance) begin
-      mode_q    <= best_mode_q;
       c4_word   <= c3_word;
       c4_field  <= c3_field;
       c4_escape <= c3_escape;

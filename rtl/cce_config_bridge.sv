@@ -96,23 +96,46 @@ module cce_config_bridge
 
   assign core_rst_n = rst_n & axi_rst_n_core;
 
-  // Target decode on the held AXI4-Lite address
+  // The request and the held access fields are registered on arrival, because
+  // the slave stands at the west edge and the bridge between the partitions.
+  // The fields are stable from before the request rises until it falls, so
+  // their copies are valid whenever the request copy is high.
+  logic               request_core;
+  logic               access_write_core;
+  logic [15:2]        access_addr_core;
+  logic [31:0]        access_wdata_core;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_core <= 1'b0;
+    end else begin
+      request_core <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write_core <= access_write;
+    access_addr_core  <= access_addr;
+    access_wdata_core <= access_wdata;
+  end
+
+  // Target decode on the held address
   logic [TARGETS-1:0] decoded;
 
   always_comb begin
     decoded = '0;
-    if (access_addr[15]) begin
+    if (access_addr_core[15]) begin
       decoded[TARGET_INDEX] = 1'b1;
-    end else if (access_addr[12]) begin
+    end else if (access_addr_core[12]) begin
       for (int k = 0; k < PARTITIONS; k++) begin
-        decoded[k] = access_addr[9:8] == 2'(k);
+        decoded[k] = access_addr_core[9:8] == 2'(k);
       end
     end else begin
       decoded[TARGET_REGS] = 1'b1;
     end
   end
 
-  // Partition answers, one register stage from the partition pins
+  // Partition answers, registered twice on the way from the partition pins
   logic [PARTITIONS-1:0]    part_ack_q;
   logic [32*PARTITIONS-1:0] part_rdata_q;
 
@@ -142,7 +165,7 @@ module cce_config_bridge
   // Access state
   logic start;
 
-  assign start = request & !(|target) & !answer;
+  assign start = request_core & !(|target) & !answer;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -160,7 +183,7 @@ module cce_config_bridge
 
       if (target_ack) begin
         answer <= 1'b1;
-      end else if (!request) begin
+      end else if (!request_core) begin
         answer <= 1'b0;
       end
     end
@@ -169,9 +192,9 @@ module cce_config_bridge
   // Request and answer data
   always_ff @(posedge clk) begin
     if (start) begin
-      write <= access_write;
-      addr  <= access_addr[13:2];
-      wdata <= access_wdata;
+      write <= access_write_core;
+      addr  <= access_addr_core[13:2];
+      wdata <= access_wdata_core;
     end
   end
 
@@ -187,25 +210,41 @@ module cce_config_bridge
 
   // Partition buses
   // The far partitions stand up to 700 um from the bridge, so each partition
-  // gets its own request and answer registers, which placement puts on the
-  // way. A partition then answers two cycles later, within the bridge's wait.
+  // gets two request and two answer registers of its own, which placement
+  // puts on the way. A partition then answers four cycles later, within the
+  // bridge's wait.
+  logic [PARTITIONS-1:0]    part_valid_early;
+  logic [PARTITIONS-1:0]    part_write_early;
+  logic [6*PARTITIONS-1:0]  part_addr_early;
+  logic [32*PARTITIONS-1:0] part_wdata_early;
+  logic [PARTITIONS-1:0]    part_ack_early;
+  logic [32*PARTITIONS-1:0] part_rdata_early;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      part_valid <= '0;
-      part_ack_q <= '0;
+      part_valid_early <= '0;
+      part_valid       <= '0;
+      part_ack_early   <= '0;
+      part_ack_q       <= '0;
     end else begin
-      part_valid <= strobe[PARTITIONS-1:0];
-      part_ack_q <= part_ack;
+      part_valid_early <= strobe[PARTITIONS-1:0];
+      part_valid       <= part_valid_early;
+      part_ack_early   <= part_ack;
+      part_ack_q       <= part_ack_early;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARTITIONS; k++) begin
-      part_write[k]            <= write;
-      part_addr[6*k +: 6]      <= addr[7:2];
-      part_wdata[32*k +: 32]   <= wdata;
-      part_rdata_q[32*k +: 32] <= part_rdata[32*k +: 32];
+      part_write_early[k]          <= write;
+      part_addr_early[6*k +: 6]    <= addr[7:2];
+      part_wdata_early[32*k +: 32] <= wdata;
+      part_rdata_early[32*k +: 32] <= part_rdata[32*k +: 32];
     end
+    part_write   <= part_write_early;
+    part_addr    <= part_addr_early;
+    part_wdata   <= part_wdata_early;
+    part_rdata_q <= part_rdata_early;
   end
 
   // Valid outputs fall with either synchronized reset

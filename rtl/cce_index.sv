@@ -32,6 +32,35 @@ module cce_index
   logic [63:0] bank_rdata [BANKS];
 
   // ==========================================================================
+  // Partition requests
+  // ==========================================================================
+
+  // Each partition's requests are registered beside its bank pair, because
+  // partition 3's control corner stands about 200 um from its banks and the
+  // valid bits steer 146 multiplexer inputs of two banks.
+  logic [PARTITIONS-1:0]                  wr_valid_q;
+  logic [PARTITIONS*GROUP_INDEX_BITS-1:0] wr_group_q;
+  logic [PARTITIONS*64-1:0]               wr_record_q;
+  logic [PARTITIONS-1:0]                  rd_valid_q;
+  logic [PARTITIONS*GROUP_INDEX_BITS-1:0] rd_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid_q <= '0;
+      rd_valid_q <= '0;
+    end else begin
+      wr_valid_q <= idx_wr_valid;
+      rd_valid_q <= idx_rd_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_group_q  <= idx_wr_group;
+    wr_record_q <= idx_wr_record;
+    rd_group_q  <= idx_rd_req_group;
+  end
+
+  // ==========================================================================
   // AXI4-Lite request
   // ==========================================================================
 
@@ -45,7 +74,7 @@ module cce_index
   logic             axi_request;
   logic [BANKS-1:0] axi_bank_grant;
   logic             axi_grant;
-  logic [1:0]       axi_answer;
+  logic [2:0]       axi_answer;
   logic [31:0]      holding;
 
   assign axi_bank      = {axi_addr[13:12], axi_addr[3]};
@@ -60,10 +89,10 @@ module cce_index
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_pending <= 1'b0;
-      axi_answer  <= 2'b00;
+      axi_answer  <= 3'b000;
     end else begin
       axi_pending <= axi_request & !axi_grant;
-      axi_answer  <= {axi_answer[0], axi_grant};
+      axi_answer  <= {axi_answer[1:0], axi_grant};
     end
   end
 
@@ -73,12 +102,19 @@ module cce_index
     end
   end
 
-  // Answer two cycles after the grant, when read data leave the bank register
+  // Read data leave the bank register two cycles after the grant and are
+  // registered once more here, since the bridge stands away from the banks.
   logic [63:0] axi_record;
 
   assign axi_record = bank_rdata[axi_bank];
-  assign axi_rdata  = axi_high ? axi_record[63:32] : axi_record[31:0];
-  assign axi_ack    = axi_answer[1];
+
+  always_ff @(posedge clk) begin
+    if (axi_answer[1]) begin
+      axi_rdata <= axi_high ? axi_record[63:32] : axi_record[31:0];
+    end
+  end
+
+  assign axi_ack = axi_answer[2];
 
   // ==========================================================================
   // Banks
@@ -99,10 +135,10 @@ module cce_index
     logic [7:0]                  addr;
     logic [63:0]                 wdata;
 
-    assign wr_group  = idx_wr_group[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
-    assign rd_group  = idx_rd_req_group[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
-    assign write_hit = idx_wr_valid[PART] & (wr_group[0] == PARITY);
-    assign read_hit  = idx_rd_req_valid[PART] & (rd_group[0] == PARITY);
+    assign wr_group  = wr_group_q[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
+    assign rd_group  = rd_group_q[PART*GROUP_INDEX_BITS +: GROUP_INDEX_BITS];
+    assign write_hit = wr_valid_q[PART] & (wr_group[0] == PARITY);
+    assign read_hit  = rd_valid_q[PART] & (rd_group[0] == PARITY);
 
     assign axi_bank_grant[bank] = axi_request & !axi_low_write & (axi_bank == 3'(bank))
                                 & !write_hit & !read_hit;
@@ -110,7 +146,7 @@ module cce_index
     // Bank port
     assign ce    = write_hit | read_hit | axi_bank_grant[bank];
     assign we    = write_hit | (!read_hit & axi_write);
-    assign wdata = write_hit ? idx_wr_record[PART*64 +: 64] : {axi_wdata, holding};
+    assign wdata = write_hit ? wr_record_q[PART*64 +: 64] : {axi_wdata, holding};
 
     always_comb begin
       if (write_hit) begin
@@ -139,9 +175,9 @@ module cce_index
   // Partition read responses
   // ==========================================================================
 
-  // The bank samples the request in the cycle after the partition's pin
-  // register drives it, and the record leaves the bank register one cycle
-  // later, two cycles after the request.
+  // The bank samples the request one cycle after the request register, and
+  // the record leaves the bank register one cycle later, three cycles after
+  // the partition's pin register drives the request.
   logic [PARTITIONS-1:0] read_valid;
   logic [PARTITIONS-1:0] read_odd;
   logic [PARTITIONS-1:0] response_odd;
@@ -151,14 +187,14 @@ module cce_index
       read_valid        <= '0;
       idx_rd_resp_valid <= '0;
     end else begin
-      read_valid        <= idx_rd_req_valid;
+      read_valid        <= rd_valid_q;
       idx_rd_resp_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARTITIONS; k++) begin
-      read_odd[k]     <= idx_rd_req_group[k*GROUP_INDEX_BITS];
+      read_odd[k]     <= rd_group_q[k*GROUP_INDEX_BITS];
       response_odd[k] <= read_odd[k];
     end
   end

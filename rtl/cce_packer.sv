@@ -27,6 +27,7 @@ module cce_packer
   input  logic [LANES*PAYLOAD_BITS-1:0] lane_payload,
   output logic [LANES*3-1:0]            lane_shift,
   output logic                          save_hold,
+  output logic                          choice_hold,
 
   // Status
   output logic                          save_active,
@@ -50,10 +51,17 @@ module cce_packer
   localparam int SLOTS = 4;
 
   logic hold_q;
+  logic choice_hold_q;
   logic advance;
+  logic choice_advance;
 
-  assign advance   = !hold_q;
-  assign save_hold = hold_q;
+  // The size and mode registers of C4 and their centre copies take the hold
+  // from a copy of their own, so that the raw-fallback change finds its setup
+  // reserve there and not behind the enable tree of the whole pipeline.
+  assign advance        = !hold_q;
+  assign choice_advance = !choice_hold_q;
+  assign save_hold      = hold_q;
+  assign choice_hold    = choice_hold_q;
 
   // ==========================================================================
   // Token pipeline
@@ -117,7 +125,7 @@ module cce_packer
   logic [LANES*MODE_BITS-1:0] mode_copy_q;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (choice_advance) begin
       size_copy_q <= lane_best_size;
       mode_copy_q <= lane_best_mode;
     end
@@ -386,23 +394,25 @@ module cce_packer
 
   always_ff @(posedge clk) begin
     if (!rst_n || save_start) begin
-      full_rows_q <= 2'd0;
-      read_slot_q <= 2'd0;
-      sealed_q    <= 1'b0;
-      ended_q     <= 1'b0;
-      hold_q      <= 1'b0;
-      urgent_q    <= 1'b0;
-      row_valid_q <= 1'b0;
-      row_last_q  <= 1'b0;
+      full_rows_q   <= 2'd0;
+      read_slot_q   <= 2'd0;
+      sealed_q      <= 1'b0;
+      ended_q       <= 1'b0;
+      hold_q        <= 1'b0;
+      choice_hold_q <= 1'b0;
+      urgent_q      <= 1'b0;
+      row_valid_q   <= 1'b0;
+      row_last_q    <= 1'b0;
     end else begin
-      full_rows_q <= full_rows_next[1:0];
-      read_slot_q <= read_slot_q + 2'(take);
-      sealed_q    <= sealed_next;
-      ended_q     <= ended_next;
-      hold_q      <= hold_next;
-      urgent_q    <= urgent_next;
-      row_valid_q <= more_rows_next || final_row_next;
-      row_last_q  <= final_row_next && !more_rows_next;
+      full_rows_q   <= full_rows_next[1:0];
+      read_slot_q   <= read_slot_q + 2'(take);
+      sealed_q      <= sealed_next;
+      ended_q       <= ended_next;
+      hold_q        <= hold_next;
+      choice_hold_q <= hold_next;
+      urgent_q      <= urgent_next;
+      row_valid_q   <= more_rows_next || final_row_next;
+      row_last_q    <= final_row_next && !more_rows_next;
     end
   end
 

@@ -6,7 +6,8 @@
 module cce_save_ingress
   import cce_pkg::*;
 #(
-  parameter int LANES = cce_pkg::LANES
+  parameter  int LANES = cce_pkg::LANES,
+  localparam int WORDS = SECTOR_BITS / 32
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -25,6 +26,7 @@ module cce_save_ingress
   output logic                         group_last,
   output logic                         group_final,
   output logic                         group_half,
+  output logic [LANES*WORDS-1:0]       group_half_words,
   output logic [LANES*SECTOR_BITS-1:0] group_data,
 
   output logic                         save_overflow_pulse
@@ -204,30 +206,46 @@ module cce_save_ingress
   assign advance = !save_hold;
 
   if (LANES == 2) begin : g_two_lanes
-    logic phase_q;
-    logic second;
+    logic                   phase_q;
+    logic [LANES*WORDS-1:0] phase_copy_q;
+    logic                   second;
 
     assign second = phase_q || !head_stored;
 
+    // Each word of each lane selects its half with a copy of the phase of its
+    // own, because one register for the 512 data and 512 reference
+    // multiplexers was the worst path into C1.
     always_ff @(posedge clk) begin
       if (!rst_n || save_start) begin
-        phase_q <= 1'b0;
+        phase_q      <= 1'b0;
+        phase_copy_q <= '0;
       end else if (advance && head_valid && head_stored) begin
-        phase_q <= !phase_q;
+        phase_q      <= !phase_q;
+        phase_copy_q <= ~phase_copy_q;
       end
     end
 
-    assign head_pop   = advance && head_valid && second;
-    assign group_half = phase_q;
-    assign group_last = head_last && second;
-    assign group_final = (head_last || head_limit) && second;
-    assign group_data = phase_q ? head_data[GROUP_BITS-1:GROUP_BITS/2] : head_data[GROUP_BITS/2-1:0];
+    assign head_pop         = advance && head_valid && second;
+    assign group_half       = phase_q;
+    assign group_half_words = phase_copy_q;
+    assign group_last       = head_last && second;
+    assign group_final      = (head_last || head_limit) && second;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      for (genvar word = 0; word < WORDS; word++) begin : g_word
+        localparam int LOW = SECTOR_BITS * lane + 32 * word;
+
+        assign group_data[LOW +: 32] = phase_copy_q[WORDS * lane + word] ? head_data[GROUP_BITS/2 + LOW +: 32]
+                                                                         : head_data[LOW +: 32];
+      end
+    end
   end else begin : g_four_lanes
-    assign head_pop    = advance && head_valid;
-    assign group_half  = 1'b0;
-    assign group_last  = head_last;
-    assign group_final = head_last || head_limit;
-    assign group_data  = head_data;
+    assign head_pop         = advance && head_valid;
+    assign group_half       = 1'b0;
+    assign group_half_words = '0;
+    assign group_last       = head_last;
+    assign group_final      = head_last || head_limit;
+    assign group_data       = head_data;
   end
 
   assign group_valid  = head_valid;
@@ -241,6 +259,7 @@ module cce_save_ingress
     if (rst_n) begin
       assert (head_select_q == {SECTORS{skid_valid_q}});
       assert (!(skid_fill && skid_valid_q && !skid_pop));
+      assert (group_half_words == {LANES*WORDS{group_half}});
     end
   end
 

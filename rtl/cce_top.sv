@@ -101,6 +101,16 @@ module cce_top
     .rst_n_out (axi_rst_n_core)
   );
 
+  // Partition resets
+  // Each partition's reset passes one more register of its own, which
+  // placement puts on the way, because the far partitions stand up to 700 um
+  // from the synchronizer.
+  logic [PARTITIONS-1:0] partition_rst_n;
+
+  always_ff @(posedge clk) begin
+    partition_rst_n <= {PARTITIONS{core_rst_n}};
+  end
+
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -249,7 +259,9 @@ module cce_top
   logic [1:0]             partition_mf_rd_resp_valid;
   logic [2*LINE_BITS-1:0] partition_mf_rd_resp_data;
 
-  cce_fabric_pipe u_fabric_pipe_0 (
+  cce_fabric_pipe #(
+    .STAGES (2)
+  ) u_fabric_pipe_0 (
     .clk                        (clk),
     .rst_n                      (core_rst_n),
     .partition_mf_wr_valid      (partition_mf_wr_valid[0]),
@@ -274,7 +286,9 @@ module cce_top
     .mf_rd_resp_data            (mf_rd_resp_data[0*LINE_BITS +: LINE_BITS])
   );
 
-  cce_fabric_pipe u_fabric_pipe_1 (
+  cce_fabric_pipe #(
+    .STAGES (2)
+  ) u_fabric_pipe_1 (
     .clk                        (clk),
     .rst_n                      (core_rst_n),
     .partition_mf_wr_valid      (partition_mf_wr_valid[1]),
@@ -307,7 +321,7 @@ module cce_top
   // the top ports, because the partitions register them at their pins.
   cce_partition u_partition_0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[0]),
     .net_save_valid     (net_save_valid[0]),
     .net_save_ready     (net_save_ready[0]),
     .net_save_last      (net_save_last[0]),
@@ -347,7 +361,7 @@ module cce_top
 
   cce_partition u_partition_1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[1]),
     .net_save_valid     (net_save_valid[1]),
     .net_save_ready     (net_save_ready[1]),
     .net_save_last      (net_save_last[1]),
@@ -387,7 +401,7 @@ module cce_top
 
   cce_partition u_partition_2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[2]),
     .net_save_valid     (net_save_valid[2]),
     .net_save_ready     (net_save_ready[2]),
     .net_save_last      (net_save_last[2]),
@@ -427,7 +441,7 @@ module cce_top
 
   cce_partition u_partition_3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (partition_rst_n[3]),
     .net_save_valid     (net_save_valid[3]),
     .net_save_ready     (net_save_ready[3]),
     .net_save_last      (net_save_last[3]),

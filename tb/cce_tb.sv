@@ -54,7 +54,7 @@ module cce_tb;
   localparam logic [1:0]  DECERR          = 2'd3;
 
   // Fabric entry delay of the latency figure
-  localparam int          ENTRY_DELAY [PARTS] = '{3, 3, 2, 2};
+  localparam int          ENTRY_DELAY [PARTS] = '{4, 4, 2, 2};
 
   // ==========================================================================
   // Ports

@@ -58,6 +58,8 @@ module cce_save_path_tb;
   logic                               group_last;
   logic                               group_final;
   logic                               group_half;
+  logic [LANES*SECTOR_BITS/32-1:0]    group_half_words;
+  logic                               choice_hold;
   logic [LANES*SECTOR_BITS-1:0]       group_data;
   logic [LANES*SIZE_BITS-1:0]         lane_best_size;
   logic [LANES*MODE_BITS-1:0]         lane_best_mode;
@@ -80,6 +82,7 @@ module cce_save_path_tb;
     .group_last          (group_last),
     .group_final         (group_final),
     .group_half          (group_half),
+    .group_half_words    (group_half_words),
     .group_data          (group_data),
     .save_overflow_pulse (save_overflow_pulse)
   );
@@ -88,17 +91,19 @@ module cce_save_path_tb;
     cce_compress_lane #(
       .LANES (LANES)
     ) u_lane (
-      .clk          (save_clk),
-      .save_start   (save_start),
-      .save_hold    (save_hold),
-      .group_valid  (group_valid),
-      .group_stored (group_stored),
-      .group_half   (group_half),
-      .group_sector (group_data[SECTOR_BITS*lane +: SECTOR_BITS]),
-      .best_size    (lane_best_size[SIZE_BITS*lane +: SIZE_BITS]),
-      .best_mode    (lane_best_mode[MODE_BITS*lane +: MODE_BITS]),
-      .lane_shift   (lane_shift[3*lane +: 3]),
-      .lane_payload (lane_payload[LANE_PAYLOAD_BITS*lane +: LANE_PAYLOAD_BITS])
+      .clk              (save_clk),
+      .save_start       (save_start),
+      .save_hold        (save_hold),
+      .choice_hold      (choice_hold),
+      .group_valid      (group_valid),
+      .group_stored     (group_stored),
+      .group_half       (group_half),
+      .group_half_words (group_half_words[SECTOR_BITS/32*lane +: SECTOR_BITS/32]),
+      .group_sector     (group_data[SECTOR_BITS*lane +: SECTOR_BITS]),
+      .best_size        (lane_best_size[SIZE_BITS*lane +: SIZE_BITS]),
+      .best_mode        (lane_best_mode[MODE_BITS*lane +: MODE_BITS]),
+      .lane_shift       (lane_shift[3*lane +: 3]),
+      .lane_payload     (lane_payload[LANE_PAYLOAD_BITS*lane +: LANE_PAYLOAD_BITS])
     );
   end
 
@@ -118,6 +123,7 @@ module cce_save_path_tb;
     .lane_payload    (lane_payload),
     .lane_shift      (lane_shift),
     .save_hold       (save_hold),
+    .choice_hold     (choice_hold),
     .save_active     (save_active),
     .save_stream_end (save_stream_end),
     .save_units      (save_units),
