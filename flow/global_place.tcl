@@ -6,6 +6,7 @@
 source flow/common.tcl
 
 open_stage 3_scan
+source_hook global_place
 
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 

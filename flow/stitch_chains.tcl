@@ -127,29 +127,36 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
-# Each chain takes one vertical strip of its clock's cells, runs down its west
-# half and back up its east half in bands of a few rows, so that it starts and
-# ends at the north edge next to the scan pins.
+# Each chain takes one strip of its clock's cells and runs out along one half
+# of it and back along the other in bands of a few rows, so that it starts and
+# ends at the edge of the scan pins. At the north edge (partition) the strips
+# stand upright, at the west edge (top) they lie across.
 set chains {}
 set index  $scan(first_chain)
+set across [expr {$scan(pin_edge) eq "west"}]
 foreach {clock count} $scan(chains) {
   if {![dict exists $domains $clock]} {
     error "scan: no scan cells on clock $clock"
   }
-  set cells [lsort -integer -index 1 [lmap inst [dict get $domains $clock] { list $inst {*}[centre $inst] }]]
+  set cells {}
+  foreach inst [dict get $domains $clock] {
+    lassign [centre $inst] x y
+    lappend cells [expr {$across ? [list $inst $y $x] : [list $inst $x $y]}]
+  }
+  set cells [lsort -integer -index 1 $cells]
   set size  [expr {int(ceil([llength $cells] / double($count)))}]
   set band  [expr {round($scan(band_height) * [$block getDbUnitsPerMicron])}]
   for {set strip 0} {$strip < $count} {incr strip} {
     set members [lrange $cells [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
     set half    [expr {[llength $members] / 2}]
     set order   {}
-    foreach side {west east} part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
+    foreach outward {1 0} part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
       set rows {}
       foreach cell $part {
         dict lappend rows [expr {[lindex $cell 2] / $band}] $cell
       }
       set keys [lsort -integer [dict keys $rows]]
-      if {$side eq "west"} { set keys [lreverse $keys] }
+      if {$outward != $across} { set keys [lreverse $keys] }
       set flip 0
       foreach key $keys {
         set row [lsort -integer -index 1 [dict get $rows $key]]

@@ -80,6 +80,7 @@ set scan(out_port)            scan_out
 set scan(chains)              {clk 8}
 set scan(first_chain)         0
 set scan(band_height)         2.16
+set scan(pin_edge)            north
 set scan(tie_cells)           TIE*
 set scan(port_buffer)         BUFx2_ASAP7_75t_R
 set scan(swap)                {DFFHQN SDFH DFFLQN SDFL}
@@ -97,7 +98,7 @@ set place(seed)               1
 # -----------------------------------------------------------------------------
 set repair(slew_margin)       10
 set repair(cap_margin)        10
-set repair(max_wire_length)   60
+set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
 

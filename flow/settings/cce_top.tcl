@@ -85,6 +85,7 @@ set scan(chains)              {clk 3 axi_clk 1}
 set scan(first_chain)         32
 set scan(block_chains)        {u_partition_0 0 8 u_partition_1 8 8 u_partition_2 16 8 u_partition_3 24 8}
 set scan(band_height)         2.16
+set scan(pin_edge)            west
 set scan(swap)                {DFFHQN SDFH DFFLQN SDFL}
 set scan(no_chain_end)        {*reset_sync*}
 set scan(tie_cells)           TIE*
@@ -102,7 +103,7 @@ set place(seed)               1
 # -----------------------------------------------------------------------------
 set repair(slew_margin)       10
 set repair(cap_margin)        10
-set repair(max_wire_length)   60
+set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
 
