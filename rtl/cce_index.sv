@@ -104,13 +104,22 @@ module cce_index
 
   // Read data leave the bank register two cycles after the grant and are
   // registered once more here, since the bridge stands away from the banks.
+  // The read multiplexer selects by a local copy of the held address, which
+  // is stable from the cycle after the request until the answer.
+  logic [2:0]  axi_bank_q;
+  logic        axi_high_q;
   logic [63:0] axi_record;
 
-  assign axi_record = bank_rdata[axi_bank];
+  always_ff @(posedge clk) begin
+    axi_bank_q <= axi_bank;
+    axi_high_q <= axi_high;
+  end
+
+  assign axi_record = bank_rdata[axi_bank_q];
 
   always_ff @(posedge clk) begin
     if (axi_answer[1]) begin
-      axi_rdata <= axi_high ? axi_record[63:32] : axi_record[31:0];
+      axi_rdata <= axi_high_q ? axi_record[63:32] : axi_record[31:0];
     end
   end
 

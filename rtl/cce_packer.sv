@@ -27,7 +27,7 @@ module cce_packer
   input  logic [LANES*PAYLOAD_BITS-1:0] lane_payload,
   output logic [LANES*3-1:0]            lane_shift,
   output logic                          save_hold,
-  output logic                          choice_hold,
+  output logic [LANES-1:0]              choice_hold,
 
   // Status
   output logic                          save_active,
@@ -51,17 +51,18 @@ module cce_packer
   localparam int SLOTS = 4;
 
   logic hold_q;
-  logic choice_hold_q;
+  logic [LANES:0] choice_hold_q;
   logic advance;
   logic choice_advance;
 
   // The size and mode registers of C4 and their centre copies take the hold
-  // from a copy of their own, so that the raw-fallback change finds its setup
-  // reserve there and not behind the enable tree of the whole pipeline.
+  // from copies of their own, one for each lane and one for the centre, so
+  // that the raw-fallback change finds its setup reserve there and not behind
+  // the enable tree of the whole pipeline.
   assign advance        = !hold_q;
-  assign choice_advance = !choice_hold_q;
+  assign choice_advance = !choice_hold_q[LANES];
   assign save_hold      = hold_q;
-  assign choice_hold    = choice_hold_q;
+  assign choice_hold    = choice_hold_q[LANES-1:0];
 
   // ==========================================================================
   // Token pipeline
@@ -399,7 +400,7 @@ module cce_packer
       sealed_q      <= 1'b0;
       ended_q       <= 1'b0;
       hold_q        <= 1'b0;
-      choice_hold_q <= 1'b0;
+      choice_hold_q <= '0;
       urgent_q      <= 1'b0;
       row_valid_q   <= 1'b0;
       row_last_q    <= 1'b0;
@@ -409,7 +410,7 @@ module cce_packer
       sealed_q      <= sealed_next;
       ended_q       <= ended_next;
       hold_q        <= hold_next;
-      choice_hold_q <= hold_next;
+      choice_hold_q <= {(LANES+1){hold_next}};
       urgent_q      <= urgent_next;
       row_valid_q   <= more_rows_next || final_row_next;
       row_last_q    <= final_row_next && !more_rows_next;

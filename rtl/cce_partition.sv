@@ -178,7 +178,7 @@ module cce_partition
   localparam int LANE_PAYLOAD_BITS = 4 * (RAW_UNITS + 7);
 
   logic                               save_hold;
-  logic                               choice_hold;
+  logic [LANES-1:0]                   choice_hold;
   logic                               group_valid;
   logic                               group_stored;
   logic                               group_last;
@@ -219,7 +219,7 @@ module cce_partition
       .clk              (save_clk),
       .save_start       (save_start),
       .save_hold        (save_hold),
-      .choice_hold      (choice_hold),
+      .choice_hold      (choice_hold[lane]),
       .group_valid      (group_valid),
       .group_stored     (group_stored),
       .group_half       (group_half),

@@ -59,7 +59,7 @@ module cce_save_path_tb;
   logic                               group_final;
   logic                               group_half;
   logic [LANES*SECTOR_BITS/32-1:0]    group_half_words;
-  logic                               choice_hold;
+  logic [LANES-1:0]                   choice_hold;
   logic [LANES*SECTOR_BITS-1:0]       group_data;
   logic [LANES*SIZE_BITS-1:0]         lane_best_size;
   logic [LANES*MODE_BITS-1:0]         lane_best_mode;
@@ -94,7 +94,7 @@ module cce_save_path_tb;
       .clk              (save_clk),
       .save_start       (save_start),
       .save_hold        (save_hold),
-      .choice_hold      (choice_hold),
+      .choice_hold      (choice_hold[lane]),
       .group_valid      (group_valid),
       .group_stored     (group_stored),
       .group_half       (group_half),
