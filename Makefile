@@ -9,6 +9,7 @@ BUILD  := build
 JOBS   ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE       ?= python3
 
 include tools/tools.mk
 
@@ -16,6 +17,9 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+
+# Own checks of the layouts
+include scripts/scan.mk
 
 .DELETE_ON_ERROR:
 .PHONY: mutants ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout

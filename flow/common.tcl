@@ -23,6 +23,10 @@ if {[info exists ::env(SDC_FILE)]} {
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# Stages from the clock tree on repair setup at the slow corner and hold at
+# the fast one, both loaded.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+
 # -----------------------------------------------------------------------------
 # Kit views
 # -----------------------------------------------------------------------------
@@ -57,6 +61,22 @@ proc read_kit_liberty {corner} {
   }
   foreach lib $::design(macro_libs) {
     read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+proc read_corner_liberty {corners} {
+  if {[llength $corners] == 1} {
+    read_kit_liberty [lindex $corners 0]
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $::design(macro_libs) {
+      read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
   }
 }
 
@@ -134,8 +154,13 @@ proc loads_within {inst members} {
 # -----------------------------------------------------------------------------
 # Timing set-up of a loaded design
 # -----------------------------------------------------------------------------
+# Once the tree is built, the port budgets follow it and the clocks are
+# propagated: a stage sets ::clock_tree_built before it reads the constraints.
 proc read_constraints {} {
   read_sdc $::design(sdc)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::design(clock_wire_layer)
   set_routing_layers -signal $::design(min_layer)-$::design(max_layer) \
@@ -159,8 +184,20 @@ proc source_hook {stage} {
 # -----------------------------------------------------------------------------
 proc open_stage {name} {
   read_db $::build_dir/$name.odb
-  read_kit_liberty $::corner
+  read_corner_liberty $::corners
   read_constraints
+}
+
+# Worst setup and hold slack of every loaded corner, and the worst paths
+proc report_stage_timing {file paths} {
+  set out [open $file w]
+  puts $out [format "worst setup slack %.1f ps, total %.0f ps" [worst_slack -max] [total_negative_slack -max]]
+  puts $out [format "worst hold slack %.1f ps, total %.0f ps" [worst_slack -min] [total_negative_slack -min]]
+  close $out
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack -format end >> $file
+  report_checks -path_delay min -group_path_count $paths -endpoint_path_count 1 -sort_by_slack -format end >> $file
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $file
 }
 
 proc save_stage {name} {

@@ -20,7 +20,7 @@ define flow_stage
 	    || (tail -n 30 $(BUILD)/$(2)/logs/$(1)$(4).log; exit 1)
 endef
 
-.PHONY: floorplan pdn scan place stitch repair abstract image check-floorplan
+.PHONY: floorplan pdn scan place stitch repair cts groute droute finish gds abstract image check-floorplan
 
 # -----------------------------------------------------------------------------
 # Partition views used by the top
@@ -39,6 +39,11 @@ scan:      $(FLOW_BUILD)/3_scan.odb
 place:     $(FLOW_BUILD)/4_place.odb
 stitch:    $(FLOW_BUILD)/5_stitch.odb
 repair:    $(FLOW_BUILD)/6_repair.odb
+cts:       $(FLOW_BUILD)/7_clock_tree.odb
+groute:    $(FLOW_BUILD)/8_global_route.odb
+droute:    $(FLOW_BUILD)/9_detailed_route.odb
+finish:    $(FLOW_BUILD)/final.def
+gds:       $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) \
                                $(FLOOR_INPUTS_$(LEVEL))
@@ -59,6 +64,49 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/4_place.odb flow/stitch_chains.tcl
 $(FLOW_BUILD)/6_repair.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/5_stitch.odb flow/repair_place.tcl \
                                                   $(wildcard $(FLOW_HOOKS)/repair_place.tcl)
 	$(call flow_stage,repair_place,$(LEVEL))
+
+# From the clock tree on, setup is repaired at the slow corner and hold at the
+# fast one in the same session.
+ROUTE_CORNERS := CORNERS="SS FF"
+
+$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_repair.odb flow/clock_tree.tcl
+	$(call flow_stage,clock_tree,$(LEVEL),$(ROUTE_CORNERS))
+
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_clock_tree.odb flow/global_route.tcl
+	$(call flow_stage,global_route,$(LEVEL),$(ROUTE_CORNERS))
+
+$(FLOW_BUILD)/9_detailed_route.odb: $(FLOW_BUILD)/8_global_route.odb flow/detailed_route.tcl
+	$(call flow_stage,detailed_route,$(LEVEL),$(ROUTE_CORNERS))
+
+$(FLOW_BUILD)/10_finish.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.v &: \
+                                   $(FLOW_BUILD)/9_detailed_route.odb flow/finish.tcl
+	$(call flow_stage,finish,$(LEVEL),$(ROUTE_CORNERS))
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The layout's DEF is streamed with the cells' GDS, and at the top with the
+# partition's GDS. The fakeram views have no drawn layout.
+GDS_CELLS       := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_cce_partition :=
+GDS_BLOCKS_cce_top       := $(BUILD)/cce_partition/final.gds
+GDS_LEFS_cce_partition   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+GDS_LEFS_cce_top         := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                            $(BUILD)/cce_partition/abstract/cce_partition.lef
+GDS_CELL_LEFS   := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
+	mkdir -p $(FLOW_BUILD)/gds
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/gds/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_BUILD)/gds/layout.lyt \
+	    --lef-files $(FLOW_BUILD)/gds/tech.lef $(GDS_CELL_LEFS) $(GDS_LEFS_$(LEVEL)) \
+	    --reference-dir $(abspath $(FLOW_BUILD)) > $(FLOW_BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(LEVEL) \
+	    -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_CELLS) $(GDS_BLOCKS_$(LEVEL))" \
+	    -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/gds/layout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || (tail -n 30 $(FLOW_BUILD)/logs/gds.log; exit 1)
 
 # -----------------------------------------------------------------------------
 # Partition abstract

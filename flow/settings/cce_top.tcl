@@ -108,6 +108,27 @@ set repair(paths)             20
 set repair(wns_target)        -33.0
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set cts(sram_masters)         fakeram_256x64
+set cts(sram_clock_pin)       clk
+set cts(root_buffer)          BUFx12f_ASAP7_75t_L
+set cts(buffers)              {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(cluster_size)         24
+set cts(cluster_diameter)     40
+set cts(max_skew)             20
+# Flat timing reads hold inside a partition a few picoseconds worse than the
+# partition alone, so hold repair keeps that much in hand.
+set cts(hold_margin)          6
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route(adjustment)         0.10
+set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route(rc_rules)           $platform/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
 # Floorplan check
 # -----------------------------------------------------------------------------
 set check(chain_balance)      1.10

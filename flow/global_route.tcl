@@ -1,0 +1,34 @@
+# =============================================================================
+# global_route.tcl
+# Global routing and repair on routed estimates
+# =============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+open_stage 7_clock_tree
+source_hook global_route
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) $route(adjustment)
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# -----------------------------------------------------------------------------
+# Repair on the routes
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+
+# Cells that repair moved get their routes again
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing $reports/global_route_timing.rpt $repair(paths)
+
+save_stage 8_global_route
