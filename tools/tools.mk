@@ -24,7 +24,11 @@ PNR_FLAGS     := -no_init -exit -threads $(PNR_THREADS)
 # Simulation
 # ----------------------------------------------------------------------------
 SIM           := poppy
+SIM_THREADS   ?= 4
 SIM_RUN       := $(SIM) sim
+
+# Netlists run with the cells' functional models alone
+SIM_NETLIST_FLAGS ?= -nospecify --threads $(SIM_THREADS)
 
 # ----------------------------------------------------------------------------
 # Equivalence
