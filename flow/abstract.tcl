@@ -9,6 +9,10 @@ set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE)
 read_db $build_dir/$source.odb
 read_kit_liberty $corner
 
+# Behind the tree the view carries the partition's insertion delay, and the
+# clock pin's load is the root buffer alone.
+set ::clock_tree_built [expr {[lindex [split $source _] 0] >= 7}]
+
 # -----------------------------------------------------------------------------
 # Constraints without driving cells
 # -----------------------------------------------------------------------------
@@ -27,8 +31,17 @@ foreach line $lines {
 }
 close $copy
 read_sdc $views/[file rootname [file tail $design(sdc)]]_views.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# The routed layout's extracted wires, else estimates from placement
+if {$source eq "10_finish"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Views

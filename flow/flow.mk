@@ -113,7 +113,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
 # -----------------------------------------------------------------------------
 # One session per corner, since a session with several corners writes the slow
 # clock-to-output into every view.
-ABSTRACT_SOURCE ?= 6_repair
+ABSTRACT_SOURCE ?= 10_finish
 abstract: $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb flow/abstract.tcl \
@@ -124,7 +124,7 @@ $(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb flow/abstrac
 
 ifneq ($(LEVEL),cce_partition)
 $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb:
-	$(MAKE) $(if $(filter 6_repair,$(ABSTRACT_SOURCE)),repair,$(ABSTRACT_SOURCE)) LEVEL=cce_partition
+	$(MAKE) $(if $(filter 10_finish,$(ABSTRACT_SOURCE)),finish,$(if $(filter 6_repair,$(ABSTRACT_SOURCE)),repair,$(ABSTRACT_SOURCE))) LEVEL=cce_partition
 endif
 
 # -----------------------------------------------------------------------------
