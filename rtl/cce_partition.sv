@@ -327,6 +327,7 @@ module cce_partition
   cce_restore_egress u_restore_egress (
     .clk               (clk),
     .rst_n             (rst_n_tree),
+    .gate_test         (gate_test),
     .restore_start     (restore_start),
     .restore_groups    (restore_groups),
     .restore_active    (restore_active),

@@ -8,6 +8,7 @@ module cce_restore_egress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_test,
 
   // Control
   input  logic                  restore_start,
@@ -85,12 +86,23 @@ module cce_restore_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free && held) begin
-      net_restore_data <= held_data;
-    end else if (port_free && take) begin
-      net_restore_data <= beat_data;
-    end
+  // The data register has a clock gate of its own, because net_restore_ready
+  // would else steer 1024 multiplexers within the port budget. Its enable
+  // meets one gate, and the register takes the held beat or the new one.
+  logic load_data;
+  logic data_clk;
+
+  assign load_data = port_free && (held || take);
+
+  cce_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_data || !rst_n),
+    .test_enable (gate_test),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    net_restore_data <= held ? held_data : beat_data;
   end
 
   // ==========================================================================

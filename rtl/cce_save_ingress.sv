@@ -138,24 +138,23 @@ module cce_save_ingress
   assign head_stored = skid_valid_q ? skid_stored_q : pin_stored_q;
   assign head_limit  = skid_valid_q ? skid_limit_q : pin_limit_q;
 
-  // Each sector's data select has its own copy of skid_valid_q, so that the
+  // Each word's data select has its own copy of skid_valid_q, so that the
   // select of the 1024-bit head needs no deep buffer tree ahead of the
   // lanes' subtractors.
-  localparam int SECTORS = GROUP_BITS / SECTOR_BITS;
+  localparam int GROUP_WORDS = GROUP_BITS / 32;
 
-  logic [SECTORS-1:0] head_select_q;
+  logic [GROUP_WORDS-1:0] head_select_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_select_q <= '0;
     end else begin
-      head_select_q <= {SECTORS{skid_valid_next}};
+      head_select_q <= {GROUP_WORDS{skid_valid_next}};
     end
   end
 
-  for (genvar k = 0; k < SECTORS; k++) begin : g_head
-    assign head_data[SECTOR_BITS*k +: SECTOR_BITS] = head_select_q[k] ? skid_data_q[SECTOR_BITS*k +: SECTOR_BITS] :
-                                                                        pin_data_q[SECTOR_BITS*k +: SECTOR_BITS];
+  for (genvar k = 0; k < GROUP_WORDS; k++) begin : g_head
+    assign head_data[32*k +: 32] = head_select_q[k] ? skid_data_q[32*k +: 32] : pin_data_q[32*k +: 32];
   end
 
   assign skid_pop  = head_pop && skid_valid_q;
@@ -257,7 +256,7 @@ module cce_save_ingress
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (head_select_q == {SECTORS{skid_valid_q}});
+      assert (head_select_q == {GROUP_WORDS{skid_valid_q}});
       assert (!(skid_fill && skid_valid_q && !skid_pop));
       assert (group_half_words == {LANES*WORDS{group_half}});
     end

@@ -130,6 +130,7 @@ module cce_restore_path_tb;
   cce_restore_egress u_restore_egress (
     .clk               (clk),
     .rst_n             (rst_n_tree),
+    .gate_test         (1'b0),
     .restore_start     (restore_start),
     .restore_groups    (restore_groups),
     .restore_active    (restore_active),
