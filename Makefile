@@ -21,6 +21,7 @@ endif
 # Own checks of the layouts
 include scripts/scan.mk
 include scripts/checks.mk
+include tests/xcheck/xcheck.mk
 
 .DELETE_ON_ERROR:
 .PHONY: mutants ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout

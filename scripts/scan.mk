@@ -31,4 +31,4 @@ $(SCAN_DIR)/%.v: $(SCAN_SOURCE)/%.odb scripts/write_netlist.tcl
 scan-sim: $(SCAN_NETLIST) scripts/scan_shift.py scripts/scan_shift_tb.sv
 	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	    --work $(SCAN_DIR)/sim --kit $(SCAN_KIT) $(addprefix --model ,$(SCAN_MODELS)) \
-	    $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL))) --simulator "$(SIM_RUN) $(SIM_NETLIST_FLAGS)"
+	    $(addprefix --block ,$(SCAN_BLOCKS_$(LEVEL))) --simulator "$(call SIM_BENCH,{files},{top}) $(SIM_NETLIST_FLAGS)"

@@ -514,7 +514,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="more model files (SRAMs, own cells)")
     parser.add_argument("--block", action="append", default=[],
                         help="NAME=LEF: a hardened block, simulated as a stub that passes its scan pins through")
-    parser.add_argument("--simulator", required=True, help="simulator command, options included")
+    parser.add_argument("--simulator", required=True, help="simulator command, with {files} for the file list and {top} for the bench")
     parser.add_argument("--extra", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--reads", type=int, default=32, help="cycles at the end after which every flop is read")
     parser.add_argument("--seed", type=int, default=1)
@@ -646,7 +646,7 @@ def main():
     # -------------------------------------------------------------------------
     # Simulation
     # -------------------------------------------------------------------------
-    command = shlex.split(args.simulator) + ["-f", str(work / "files.f"), "--top", "scan_shift_tb"]
+    command = shlex.split(args.simulator.format(files=work / "files.f", top="scan_shift_tb"))
     print(f"simulating {args.netlist}: {len(netlist.instances)} instances, {cycles} shift cycles, "
           f"{args.reads} reads")
     print(f"command: {' '.join(command)}")

@@ -1609,6 +1609,88 @@ module cce_tb;
     join
   endtask
 
+  // Backlog: the write credits stay out until the ring and the staging
+  // window are full, so the whole save pipeline holds and net_save_ready
+  // falls with a beat offered. The rows then leave the ring in order. The
+  // drain must not stand idle with credits in hand while rows wait in the
+  // ring. More rows inside the partition than its pipeline, port register
+  // and window can hold means that some are in the ring.
+  localparam int BACKLOG_GROUPS      = 320;
+  localparam int BACKLOG_CREDIT_WAIT = 800;
+  localparam int BACKLOG_MIN_STALL   = 100;
+  localparam int BACKLOG_OUTSIDE     = 16;
+  localparam int BACKLOG_MAX_IDLE    = 16;
+
+  task automatic backlog_on(int k);
+    group_t    groups[$];
+    bit [33:0] base;
+    longint    longest_stall;
+    int        idle_cycles;
+    int        longest_idle;
+    bit        saving;
+    bit        watching;
+
+    set_fast(k);
+    hub[k].set_timing(BACKLOG_CREDIT_WAIT, BACKLOG_CREDIT_WAIT, 1, 2, 0, 2);
+    groups = raw_groups(BACKLOG_GROUPS);
+    base = random_base();
+    idle_cycles = 0;
+    longest_idle = 0;
+    saving = 1;
+    watching = 0;
+    fork
+      begin
+        start_save(k, base, groups);
+        watching = 1;
+
+        // Every line sent with the 16 credits in hand waits for its credit
+        wait_clk(100);
+        hub[k].set_timing(0, 2, 1, 2, 0, 2);
+        finish_save(k, 40000, 16);
+        saving = 0;
+      end
+      while (saving) begin
+        @(posedge clk);
+        if (watching && hub[k].write_held >= 2 && mf_wr_valid[k] !== 1'b1
+            && source[k].accepted - hub[k].write_log.size() / 2 > BACKLOG_OUTSIDE) begin
+          idle_cycles++;
+        end else begin
+          idle_cycles = 0;
+        end
+        if (idle_cycles > longest_idle) begin
+          longest_idle = idle_cycles;
+        end
+      end
+    join
+
+    longest_stall = 0;
+    for (int index = 1; index < source[k].accept_cycle.size(); index++) begin
+      if (source[k].accept_cycle[index] - source[k].accept_cycle[index - 1] > longest_stall) begin
+        longest_stall = source[k].accept_cycle[index] - source[k].accept_cycle[index - 1];
+      end
+    end
+    $display("NOTE partition %0d: backlog stall %0d cycles, drain idle with rows in the ring %0d cycles",
+             k, longest_stall, longest_idle);
+    if (longest_idle > BACKLOG_MAX_IDLE) begin
+      fail($sformatf("partition %0d: drain idle for %0d cycles with write credits in hand and rows in the ring",
+                     k, longest_idle));
+    end
+    if (longest_stall < BACKLOG_MIN_STALL) begin
+      fail($sformatf("partition %0d: longest stall of net_save_ready %0d cycles, expected at least %0d with the credits out for %0d",
+                     k, longest_stall, BACKLOG_MIN_STALL, BACKLOG_CREDIT_WAIT));
+    end
+    for (int index = 0; index < hub[k].write_log.size(); index++) begin
+      if (hub[k].write_log[index] != base + 34'(index)) begin
+        fail($sformatf("partition %0d: line %0d of the backlog written at 0x%09h, expected 0x%09h",
+                       k, index, hub[k].write_log[index], base + 34'(index)));
+        break;
+      end
+    end
+
+    restore_stream_on(k, base, save_stream[k]);
+    wait_credits(k, FULL_CREDITS, 400);
+  endtask
+
   task automatic run_credits();
     group_t    groups [PARTS][$];
     bit [33:0] base [PARTS];
@@ -1668,6 +1750,14 @@ module cce_tb;
         wait_credits(k, FULL_CREDITS, 400);
       end
     end
+
+    // Ring backlog on every partition
+    fork
+      backlog_on(0);
+      backlog_on(1);
+      backlog_on(2);
+      backlog_on(3);
+    join
 
     // A core reset in mid-save, then a full-rate save
     for (int k = 0; k < PARTS; k++) begin
