@@ -27,6 +27,9 @@ SIM           := poppy
 SIM_THREADS   ?= 4
 SIM_RUN       := $(SIM) sim
 
+# A bench from a file list and its top module: $(1) list, $(2) top
+SIM_BENCH      = $(SIM_RUN) -f $(1) --top $(2)
+
 # Netlists run with the cells' functional models alone
 SIM_NETLIST_FLAGS ?= -nospecify --threads $(SIM_THREADS)
 
