@@ -11,6 +11,22 @@ JOBS   ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE       ?= python3
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of a script, setting or constraint that
+# it reads changes, not its date: each such file has a stamp in the build
+# folder that is rewritten only when the file's checksum changes.
+STAMPS := $(BUILD)/stamps
+stamp   = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* > $@.new && { cmp -s $@.new $@ || mv $@.new $@; } ; rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 # The physical stages come from the layout flow once it is in place.
@@ -44,8 +60,8 @@ SYNTH_VIEWS    := $(if $(filter cce_top,$(LEVEL)),$(PARTITION_VIEW))
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): designs/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.sdc $(SYNTH_VIEWS) \
-                  tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call stamp,designs/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.sdc tools/synth.tcl) \
+                  $(SYNTH_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	$(DESIGN_LIST) designs/$(LEVEL).json files  > $(SYNTH_DIR)/files.f
 	$(DESIGN_LIST) designs/$(LEVEL).json macros > $(SYNTH_DIR)/macros.f

@@ -37,7 +37,7 @@ if {$::clock_tree_built} {
 source $platform/setRC.tcl
 
 # The routed layout's extracted wires, else estimates from placement
-if {$source eq "10_finish"} {
+if {$source eq "11_finish"} {
   read_spef $build_dir/final.spef
 } else {
   estimate_parasitics -placement

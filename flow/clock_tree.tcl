@@ -6,6 +6,9 @@
 source flow/common.tcl
 
 open_stage 6_repair
+
+# Options that only the installed tree builder knows come from its hook.
+set cts_tool_options {}
 source_hook clock_tree
 
 set block [ord::get_db_block]
@@ -14,8 +17,10 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, which clocks them well
-# before the registers. The SRAMs leave the clock net for the build and join
-# the leaf net of the nearest register cluster afterwards.
+# before the registers. The SRAMs leave the clock net for the build and are
+# then driven by a buffer of their own on the net that feeds the nearest
+# register leaf buffer, so that they are clocked with that leaf and add no
+# load to it.
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -32,7 +37,8 @@ puts "clock tree: [llength $srams] SRAM clock pins set aside"
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -no_inverters \
                      -sink_clustering_size $cts(cluster_size) \
                      -sink_clustering_max_diameter $cts(cluster_diameter) \
-                     -max_skew $cts(max_skew)
+                     -distance_between_buffers $cts(buffer_distance) \
+                     -max_skew $cts(max_skew) {*}$cts_tool_options
 
 # Leaf nets below a clock net: nets of tree buffers that reach register clock
 # pins, without passing a clock gate.
@@ -61,38 +67,54 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
-  return {}
+  return NULL
 }
 
 set joined [open $reports/sram_clocks.rpt w]
+set count  0
 foreach entry $srams {
   lassign $entry inst root
-  lassign [[$inst findITerm $cts(sram_clock_pin)] getAvgXY] found x y
+  set pin [$inst findITerm $cts(sram_clock_pin)]
+  lassign [$pin getAvgXY] found x y
   set best     ""
   set distance 1e18
   foreach net [leaf_nets $root] {
-    set location [driver_location $net]
-    if {$location eq ""} continue
-    set here [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $net eq $root} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set here [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$here < $distance} {
       set distance $here
-      set best     $net
+      set best     $driver
     }
   }
   if {$best eq ""} {
     error "clock tree: no register leaf below [$root getName] for [$inst getName]"
   }
-  [$inst findITerm $cts(sram_clock_pin)] connect $best
-  puts $joined [format "%-40s %-30s %6.1f um" [$inst getName] [$best getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+
+  # A buffer like the leaf's, on the leaf's input net, beside the SRAM pin
+  set leaf   [$best getInst]
+  set feed   [[$leaf findITerm A] getNet]
+  incr count
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$count"]
+  set net    [odb::dbNet_create $block "sram_clock_net_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts $joined [format "%-40s %-24s beside leaf %-24s %6.1f um" [$inst getName] [$buffer getName] \
+    [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 close $joined
+global_connect
 
 # -----------------------------------------------------------------------------
 # Timing on the tree

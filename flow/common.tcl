@@ -188,6 +188,14 @@ proc open_stage {name} {
   read_constraints
 }
 
+# The layout is extracted once, and the SPEF read back for every loaded
+# corner, since the extraction annotates only the first.
+proc extract_layout {spef} {
+  extract_parasitics -ext_model_file $::route(rc_rules)
+  write_spef $spef
+  read_spef $spef
+}
+
 # Worst setup and hold slack of every loaded corner, and the worst paths
 proc report_stage_timing {file paths} {
   set out [open $file w]

@@ -8,8 +8,11 @@ FLOW_BUILD   := $(BUILD)/$(LEVEL)
 FLOW_NETLIST := $(BUILD)/synth/$(LEVEL)/$(LEVEL).v
 FLOW_VIEWER  ?= openroad -no_init -exit
 FLOW_HOOKS   ?= tools/hooks
-FLOW_COMMON  := flow/common.tcl flow/settings/$(LEVEL).tcl
+FLOW_COMMON  := $(call stamp,flow/common.tcl flow/settings/$(LEVEL).tcl)
 FLOW_ENV     := LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD)
+
+# The stamp of a stage's tool hook, where it has one
+hook = $(call stamp,$(wildcard $(FLOW_HOOKS)/$(1).tcl))
 
 # A stage runs one script in its own session and keeps its log in the level's
 # build folder: $(1) script, $(2) level, $(3) more variables, $(4) log suffix.
@@ -20,7 +23,7 @@ define flow_stage
 	    || (tail -n 30 $(BUILD)/$(2)/logs/$(1)$(4).log; exit 1)
 endef
 
-.PHONY: floorplan pdn scan place stitch repair cts groute droute finish gds abstract image check-floorplan
+.PHONY: floorplan pdn scan place stitch repair cts groute droute eco finish gds abstract image check-floorplan
 
 # -----------------------------------------------------------------------------
 # Partition views used by the top
@@ -42,44 +45,50 @@ repair:    $(FLOW_BUILD)/6_repair.odb
 cts:       $(FLOW_BUILD)/7_clock_tree.odb
 groute:    $(FLOW_BUILD)/8_global_route.odb
 droute:    $(FLOW_BUILD)/9_detailed_route.odb
+eco:       $(FLOW_BUILD)/10_routed_repair.odb
 finish:    $(FLOW_BUILD)/final.def
 gds:       $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,flow/floorplan.tcl) $(call stamp,flow/pins.tcl) $(FLOW_COMMON) \
                                $(FLOOR_INPUTS_$(LEVEL))
 	$(call flow_stage,floorplan,$(LEVEL))
 
-$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb $(call stamp,flow/pdn.tcl)
 	$(call flow_stage,pdn,$(LEVEL))
 
-$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_pdn.odb flow/scan_swap.tcl
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_pdn.odb $(call stamp,flow/scan_swap.tcl)
 	$(call flow_stage,scan_swap,$(LEVEL))
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_scan.odb flow/global_place.tcl constraints/$(LEVEL)_func.sdc
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_scan.odb $(call stamp,flow/global_place.tcl) $(call stamp,constraints/$(LEVEL)_func.sdc) \
+                           $(call hook,global_place)
 	$(call flow_stage,global_place,$(LEVEL))
 
-$(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/4_place.odb flow/stitch_chains.tcl
+$(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/4_place.odb $(call stamp,flow/stitch_chains.tcl)
 	$(call flow_stage,stitch_chains,$(LEVEL))
 
-$(FLOW_BUILD)/6_repair.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/5_stitch.odb flow/repair_place.tcl \
-                                                  $(wildcard $(FLOW_HOOKS)/repair_place.tcl)
+$(FLOW_BUILD)/6_repair.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/5_stitch.odb $(call stamp,flow/repair_place.tcl) \
+                                                  $(call hook,repair_place)
 	$(call flow_stage,repair_place,$(LEVEL))
 
 # From the clock tree on, setup is repaired at the slow corner and hold at the
 # fast one in the same session.
 ROUTE_CORNERS := CORNERS="SS FF"
 
-$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_repair.odb flow/clock_tree.tcl
+$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_repair.odb $(call stamp,flow/clock_tree.tcl) $(call hook,clock_tree)
 	$(call flow_stage,clock_tree,$(LEVEL),$(ROUTE_CORNERS))
 
-$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_clock_tree.odb flow/global_route.tcl
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_clock_tree.odb $(call stamp,flow/global_route.tcl)
 	$(call flow_stage,global_route,$(LEVEL),$(ROUTE_CORNERS))
 
-$(FLOW_BUILD)/9_detailed_route.odb: $(FLOW_BUILD)/8_global_route.odb flow/detailed_route.tcl
+$(FLOW_BUILD)/9_detailed_route.odb: $(FLOW_BUILD)/8_global_route.odb $(call stamp,flow/detailed_route.tcl)
 	$(call flow_stage,detailed_route,$(LEVEL),$(ROUTE_CORNERS))
 
-$(FLOW_BUILD)/10_finish.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.v &: \
-                                   $(FLOW_BUILD)/9_detailed_route.odb flow/finish.tcl
+$(FLOW_BUILD)/10_routed_repair.odb: $(FLOW_BUILD)/9_detailed_route.odb $(call stamp,flow/routed_repair.tcl) \
+                                    $(call hook,routed_repair)
+	$(call flow_stage,routed_repair,$(LEVEL),$(ROUTE_CORNERS))
+
+$(FLOW_BUILD)/11_finish.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.v &: \
+                                   $(FLOW_BUILD)/10_routed_repair.odb $(call stamp,flow/finish.tcl)
 	$(call flow_stage,finish,$(LEVEL),$(ROUTE_CORNERS))
 
 # -----------------------------------------------------------------------------
@@ -113,24 +122,24 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
 # -----------------------------------------------------------------------------
 # One session per corner, since a session with several corners writes the slow
 # clock-to-output into every view.
-ABSTRACT_SOURCE ?= 10_finish
+ABSTRACT_SOURCE ?= 11_finish
 abstract: $(PARTITION_VIEWS)
 
-$(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb flow/abstract.tcl \
-                      constraints/cce_partition_func.sdc
+$(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb $(call stamp,flow/abstract.tcl) \
+                      $(call stamp,constraints/cce_partition_func.sdc)
 	$(call flow_stage,abstract,cce_partition,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_SS)
 	$(call flow_stage,abstract,cce_partition,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_TT)
 	$(call flow_stage,abstract,cce_partition,CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_FF)
 
 ifneq ($(LEVEL),cce_partition)
 $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb:
-	$(MAKE) $(if $(filter 10_finish,$(ABSTRACT_SOURCE)),finish,$(if $(filter 6_repair,$(ABSTRACT_SOURCE)),repair,$(ABSTRACT_SOURCE))) LEVEL=cce_partition
+	$(MAKE) $(if $(filter 11_finish,$(ABSTRACT_SOURCE)),finish,$(if $(filter 6_repair,$(ABSTRACT_SOURCE)),repair,$(ABSTRACT_SOURCE))) LEVEL=cce_partition
 endif
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check
 # -----------------------------------------------------------------------------
-image: $(FLOW_BUILD)/placed.def flow/image.tcl
+image: $(FLOW_BUILD)/placed.def $(call stamp,flow/image.tcl)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	    || (tail -n 30 $(FLOW_BUILD)/logs/image.log; exit 1)
 

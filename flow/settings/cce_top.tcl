@@ -117,6 +117,7 @@ set cts(buffers)              {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
 set cts(cluster_size)         24
 set cts(cluster_diameter)     40
 set cts(max_skew)             20
+set cts(buffer_distance)      60
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
@@ -125,7 +126,8 @@ set cts(hold_margin)          6
 # Routing
 # -----------------------------------------------------------------------------
 set route(adjustment)         0.10
-set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(rc_rules)           $platform/rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
