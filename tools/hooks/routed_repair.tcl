@@ -1,0 +1,12 @@
+# =============================================================================
+# routed_repair.tcl
+# Place-and-route tool repair rounds on the routed layout
+# =============================================================================
+
+# Setup and hold repair on extracted wires, with detailed routing after each
+# round; rounds that lose are taken back.
+set_effort high
+repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
+                     -extract_args [list -ext_model_file $::route(rc_rules)] \
+                     -route_args [list -bottom_routing_layer $::design(min_layer) \
+                                       -top_routing_layer $::design(max_layer)]
