@@ -92,7 +92,7 @@ Port                        Dir    Width   Function
 ``idx_wr_record``           out    64      record (specification section 2.5)
 ``idx_rd_req_valid``        out    1       index record read
 ``idx_rd_req_group``        out    9       group number
-``idx_rd_resp_valid``       in     1       record read data, two cycles after the request
+``idx_rd_resp_valid``       in     1       record read data, three cycles after the request
 ``idx_rd_resp_record``      in     64      record
 ``scan_en``                 in     1       scan shift enable
 ``test_mode``               in     1       clock gates open
@@ -103,9 +103,9 @@ Port                        Dir    Width   Function
 A partition answers each ``cfg_valid`` with exactly one ``cfg_ack``, at most
 4 cycles later, and takes a new access only after the answer. It answers
 nothing while in reset. ``idx_rd_resp_valid`` follows the request by exactly
-two cycles: the top's index bank samples the request one cycle after the
-partition's pin register drives it, and the read data are registered at the
-top before they leave.
+three cycles: the top registers the request beside the index banks, the bank
+samples it one cycle later, and the read data are registered at the top
+before they leave.
 
 3 Address map
 =============

@@ -297,7 +297,8 @@ index record locates its group, so the restore has no offset loop.
 ======  ======================================================================
 Cycle   Work
 ======  ======================================================================
-0       the index bank samples the read address
+0       the index bank samples the read address, one cycle after the
+        index's request register took it from the partition's pin
 1       read data registered at the top
 2       record in the partition's pin register; start and prefix offsets
         formed and written to the 6-entry record queue
@@ -358,7 +359,7 @@ Unit                   Function
 ``cce_top_regs``       identification, configuration and scratch registers
 ``cce_index``          eight SRAM banks behind ``cce_sram_256x64``, four
                        partition ports and the AXI4-Lite port
-``cce_fabric_pipe``    one register stage each way on the fabric routes of
+``cce_fabric_pipe``    two register stages each way on the fabric routes of
                        partitions 0 and 1, credits included
 ``cce_reset_sync``     reset synchronizers, one for each reset and clock
 ``cce_clock_gate``     clock gate wrapper, also used in the partitions
@@ -388,7 +389,9 @@ Each partition has one clock, ``clk``. The top has ``clk`` and ``axi_clk``,
 both as inputs. The GPU clock controller divides ``axi_clk`` from ``clk``, so
 both are timed together, and every path between them is a synchronous path of
 one ``clk`` cycle. Each engine direction of a partition has its own clock gate
-(``cce_clock_gate``), whose enable includes the reset. Credit counters and
+(``cce_clock_gate``), whose enable includes the reset. The data register of
+the restore port has one more, enabled when a beat is loaded, because
+``net_restore_ready`` must reach all 1024 bits within the port budget. Credit counters and
 every pulse input (credits, read responses, index responses, configuration
 answers) are on the free clock.
 
@@ -403,9 +406,10 @@ flip-flops, so that assertion also reaches the logic synchronously. Every
 functional flip-flop has a synchronous reset, and port gating and the bridge
 use only synchronized resets.
 
-The partitions receive the synchronized core reset on their ``rst_n`` pins.
-Each partition registers it at the pin and fans it out through a second
-register level.
+The partitions receive the synchronized core reset on their ``rst_n`` pins,
+through one register of their own at the top, which placement puts on the
+way to the far partitions. Each partition registers it at the pin and fans it
+out through a second register level.
 
 The reaction to each reset alone is given below.
 
@@ -434,8 +438,9 @@ reset registers and every pipeline and handshake that the reset clears.
 =============  ====================  ============================================
 Reset          Minimum low time      What it covers
 =============  ====================  ============================================
-``rst_n``      16 ``clk`` cycles     4 synchronizer stages, 2 partition reset
-                                     levels, the pipelines and clock gates
+``rst_n``      16 ``clk`` cycles     4 synchronizer stages, the top's partition
+                                     reset register, 2 partition reset levels,
+                                     the pipelines and clock gates
 ``axi_rst_n``  8 ``axi_clk`` cycles  4 synchronizer stages in each domain, the
                                      bridge handshake
 =============  ====================  ============================================
@@ -530,10 +535,10 @@ partitions. The bench cannot see the index read, so it counts from the cycle
 in which the response beat that completes the prefetch (section 3.2) is
 presented at the top's ``mf_rd_resp_*`` port, to the cycle in which the first
 ``net_restore_valid`` is high at the port, less the fabric entry delay F: 2
-cycles for partitions 2 and 3 (pin register and window write), and 3 for
-partitions 0 and 1 (with the fabric pipe). The figure therefore includes the
-two cycles in which the record read is issued, and bounds the latency of
-section 4.4 from above.
+cycles for partitions 2 and 3 (pin register and window write), and 4 for
+partitions 0 and 1 (with the two stages of the fabric pipe). The figure
+therefore includes the three cycles in which the record read is issued, and
+bounds the latency of section 4.4 from above.
 
 10 Sizing
 =========
