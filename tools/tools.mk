@@ -16,7 +16,7 @@ SYNTH          = $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 8
 PNR           := laypnr
 PNR_FLAGS     := -no_init -exit -threads $(PNR_THREADS)
 
@@ -41,10 +41,13 @@ EQUIV_THREADS   ?= 4
 EQUIV_WALL      ?= 3600
 EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
 EQUIV_CONSTANTS ?=
+EQUIV_REMOVE_PORTS ?=
+EQUIV_EXTRA_LIBS   ?=
+EQUIV_NAME      ?= synth
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQUIV_DIR        = $(abspath $(realpath $(BUILD)))/equiv/$(notdir $(SYNTH_DIR))
+EQUIV_DIR        = $(abspath $(realpath $(BUILD)))/equiv/$(notdir $(SYNTH_DIR))_$(EQUIV_NAME)
 EQUIV_CLOCKS     = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' \
                    designs/$(LEVEL).json)
 
@@ -78,17 +81,19 @@ space := $(empty) $(empty)
 equiv: $$(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_REMOVE_PORTS),python3 scripts/drop_ports.py --top $(LEVEL) $(addprefix --port ,$(EQUIV_REMOVE_PORTS)) \
+	    $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v,cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(SYNTH_TOOL) ref --top $(LEVEL) $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.f)) \
 	    $(addprefix --blackbox ,$(shell cat $(SYNTH_DIR)/blocks.f)) $(if $(LANES),-D CCE_LANES=$(LANES)) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(LEVEL)"; \
 	  echo "verilog_design2_top: $(LEVEL)"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(shell cat $(SYNTH_DIR)/libraries.f)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(shell cat $(SYNTH_DIR)/libraries.f) $(EQUIV_EXTRA_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; \
 	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
