@@ -40,7 +40,7 @@ include scripts/checks.mk
 include tests/xcheck/xcheck.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mutants ci-flow check-floorplans synth lanes2 lanes4 model-test cases test early signoff layout
+.PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -130,8 +130,8 @@ early-%:
 
 # Every level from the sources to its layout, the partition first, since the
 # top takes the partition's views
-LAYOUT_TARGETS_cce_partition ?= repair abstract
-LAYOUT_TARGETS_cce_top       ?= repair
+LAYOUT_TARGETS_cce_partition ?= gds abstract
+LAYOUT_TARGETS_cce_top       ?= gds
 
 layout:
 	$(if $(wildcard flow/flow.mk),,$(error the layout flow (flow/flow.mk) is not in place))
@@ -151,6 +151,18 @@ check-floorplans:
 	    $(MAKE) check-floorplan LEVEL=$$level || status=1; \
 	done; \
 	exit $$status
+
+# The last netlist of the layout flow against the RTL, in functional mode
+# with the stitched chains' outputs left out
+equiv-final:
+	$(MAKE) equiv LEVEL=$(LEVEL) EQUIV_NETLIST=$(BUILD)/$(LEVEL)/final.v EQUIV_NAME=final \
+	    EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
+	    EQUIV_EXTRA_LIBS="$(filter-out $(shell cat $(BUILD)/synth/$(LEVEL)/libraries.f), \
+	                      $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))"
+
+# The routed layout against router faults, unrouted nets and unlisted slack
+check-routed:
+	python3 scripts/check_routed.py --level $(LEVEL) --build $(BUILD)
 
 signoff:
 	@status=0; \

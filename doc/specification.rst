@@ -457,9 +457,9 @@ has 8 chains and the top 4 of its own (3 on ``clk``, 1 on ``axi_clk``).
 8 Floorplan
 ===========
 
-The top outline is a rectangle of about 906 x 430 um without its northeast
-corner (40% of the width, 45% of the height, 362 x 194 um), which holds the
-memory-fabric hub. The four partitions, each about 216 x 210 um, stand side by
+The top outline is a rectangle without its northeast corner (40% of the
+width, 45% of the height), which holds the memory-fabric hub. Its size follows
+from the partition's in section 8.1. The four partitions stand side by
 side along the south edge with 10 um channels that hold no cells. Network
 ports lie on the south edge under their partitions, behind a 15 um strip of
 port buffers. Memory-fabric ports lie on the two notch edges and AXI4-Lite
@@ -475,6 +475,28 @@ the centre, and the SRAMs stand in a row in the north half as four mirrored
 pairs that share one pin channel each. The fabric pins are on the north edge,
 and the control pins (``cfg_``, ``idx_``, clock, reset, scan) at the
 northwest corner. Partitions route on M1 to M6 and the top on M1 to M7.
+
+8.1 Die outline
+---------------
+
+The partition's core is sized for the utilization of 63% on the routed
+layout. The synthesized cells (16,687 um2) and the area that the scan swap
+adds (1,742 um2) are grown by 15% for the clock tree, repair and hold
+buffers still to come, which gives 21,193 um2. With the eight SRAMs
+(11,236 um2) and 0.8% of the core for taps, the core is
+(21,193 + 11,236) / (0.63 - 0.008) = 52,136 um2, laid out as 231.9 x 224.9 um
+at an aspect of 0.97 on whole rows, inside a die of 236.2 x 229.2 um with
+2.16 um margins. The routed layout of run route-1 reaches 63%.
+
+The top is as wide as the four partitions, three channels of 10.0 um and a
+side margin of 6.0 um at each end, 987.0 um. The notch's south edge lies
+above the 15 um port strip, the partitions and a 12 um fabric strip, at
+256.5 um, which is 55% of the height, so the die is 466.6 um high and the
+notch 394.7 x 210.1 um. The top's own cells (2,287 um2 after synthesis) and
+its eight index banks fill a small part of the west arm, so the arm's size is
+set by the notch ratio rather than by area. These sizes replace the
+estimates of the plan (216 x 210 um partitions, a 906 x 430 um top), which
+were made for a partition of 42,000 cells.
 
 9 Budgets
 =========

@@ -6,9 +6,6 @@
 source flow/common.tcl
 
 open_stage 6_repair
-
-# Options that only the installed tree builder knows come from its hook.
-set cts_tool_options {}
 source_hook clock_tree
 
 set block [ord::get_db_block]
@@ -38,7 +35,7 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -no_inv
                      -sink_clustering_size $cts(cluster_size) \
                      -sink_clustering_max_diameter $cts(cluster_diameter) \
                      -distance_between_buffers $cts(buffer_distance) \
-                     -max_skew $cts(max_skew) {*}$cts_tool_options
+                     -max_skew $cts(max_skew)
 
 # Leaf nets below a clock net: nets of tree buffers that reach register clock
 # pins, without passing a clock gate.
@@ -123,6 +120,77 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clocks timed together
+# -----------------------------------------------------------------------------
+# A clock that is timed together with a slower-built one (axi_clk with clk at
+# the top, whose tree waits for the partitions' insertion delay) gets a chain
+# of delay cells at its root, so that its registers are clocked with the other
+# clock's registers.
+proc mean_register_latency {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    error "clock tree: no register arrival on clock $clock"
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+proc delay_root {port count} {
+  set block  [ord::get_db_block]
+  set net    [[$block findBTerm $port] getNet]
+  set loads  [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set master [[ord::get_db] findMaster $::cts(delay_cell)]
+  set feed   $net
+  for {set index 0} {$index < $count} {incr index} {
+    set name   "${port}_delay_[incr ::delay_cells]"
+    set cell   [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set feed $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}
+set delay_cells 0
+
+if {[info exists cts(follow)]} {
+  set follow [open $reports/clock_follow.rpt w]
+  foreach {follower leader} $cts(follow) {
+    set target [mean_register_latency $leader]
+    set start  [mean_register_latency $follower]
+    delay_root $follower $cts(delay_trial)
+    estimate_parasitics -placement
+    set step   [expr {([mean_register_latency $follower] - $start) / $cts(delay_trial)}]
+    set more   [expr {max(0, int(round(($target - [mean_register_latency $follower]) / $step)))}]
+    if {$more > 0} {
+      delay_root $follower $more
+      estimate_parasitics -placement
+    }
+    puts $follow [format "%s follows %s: %.1f ps to %.1f ps against %.1f ps, %d cells of %.1f ps" \
+      $follower $leader $start [mean_register_latency $follower] $target \
+      [expr {$cts(delay_trial) + $more}] $step]
+  }
+  close $follow
+}
 report_clock_skew > $reports/clock_skew.rpt
 report_clock_latency > $reports/clock_latency.rpt
 

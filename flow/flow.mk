@@ -142,6 +142,9 @@ endif
 image: $(FLOW_BUILD)/placed.def $(call stamp,flow/image.tcl)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	    || (tail -n 30 $(FLOW_BUILD)/logs/image.log; exit 1)
+	$(if $(wildcard $(FLOW_BUILD)/final.def),$(FLOW_ENV) IMAGE_STAGE=routed QT_QPA_PLATFORM=offscreen \
+	    $(FLOW_VIEWER) flow/image.tcl > $(FLOW_BUILD)/logs/image_routed.log 2>&1 \
+	    || (tail -n 30 $(FLOW_BUILD)/logs/image_routed.log; exit 1))
 
 check-floorplan: $(FLOW_BUILD)/placed.def scripts/check_floorplan.tcl
 	$(FLOW_ENV) $(FLOW_VIEWER) scripts/check_floorplan.tcl

@@ -1,14 +1,24 @@
 # =============================================================================
 # image.tcl
-# Layout picture of the placed design
+# Layout pictures of the placed and routed design
 # =============================================================================
 
 source flow/common.tcl
 
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "placed"}]
 read_kit_lefs
-read_def $build_dir/placed.def
+read_def $build_dir/[expr {$stage eq "routed" ? "final" : "placed"}].def
 
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : $image(width)}]
+
+# -----------------------------------------------------------------------------
+# Routed layout
+# -----------------------------------------------------------------------------
+if {$stage eq "routed"} {
+  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+             -display_option {Misc/Instances/Names false} $build_dir/routed.png
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -121,6 +121,11 @@ set cts(buffer_distance)      60
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
+# axi_clk is timed together with clk, whose tree waits for the partitions'
+# insertion delay, so the axi_clk tree is delayed at its root to match.
+set cts(follow)               {axi_clk clk}
+set cts(delay_cell)           BUFx4_ASAP7_75t_L
+set cts(delay_trial)          4
 
 # -----------------------------------------------------------------------------
 # Routing
