@@ -189,9 +189,11 @@ proc open_stage {name} {
 }
 
 # The layout is extracted once, and the SPEF read back for every loaded
-# corner, since the extraction annotates only the first.
+# corner, since the extraction annotates only the first. A layout whose
+# routing stopped with violations is extracted despite its shorts.
 proc extract_layout {spef} {
-  extract_parasitics -ext_model_file $::route(rc_rules)
+  extract_parasitics -ext_model_file $::route(rc_rules) \
+                     {*}[expr {$::route(end_iteration) > 0 ? "-allow_connection_faults" : ""}]
   write_spef $spef
   read_spef $spef
 }

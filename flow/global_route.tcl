@@ -13,7 +13,10 @@ source_hook global_route
 # Global routing
 # -----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) $route(adjustment)
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# A level whose overflow is a listed miss routes on with it, so that the
+# detailed router and the sign-off show where it lands.
+global_route -congestion_report_file $reports/congestion.rpt -verbose \
+             {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
 
 # -----------------------------------------------------------------------------
 # Repair on the routes
@@ -26,7 +29,8 @@ check_placement -verbose
 
 # Cells that repair moved get their routes again
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt \
+             {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
 
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route_timing.rpt $repair(paths)

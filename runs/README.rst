@@ -12,8 +12,10 @@ Hibonite-CCE Runs
 
 The runs that decided something are listed below. Slack is the worst setup
 slack at SS with 5% derates and 20 ps uncertainty, on ideal clocks after
-placement, and synthesis slack is the synthesis tool's own layout estimate.
-Hold, overflow and DRC are not reached before routing.
+placement and on the propagated tree from the clock tree on; hold is the
+worst hold slack at FF. Synthesis slack is the synthesis tool's own layout
+estimate. Routed figures are the flow's own extraction, not the sign-off
+command's. Hold, overflow and DRC are not reached before routing.
 
 =========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
 Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold  Overflow  DRC  Area (um2), cells
@@ -28,6 +30,21 @@ place-3    9758330   cce_partition  placement     -49.6     -2.27       --    --
 place-3    9758330   cce_top        placement     -154.4    -36.8       --    --        --   own cells
 bench-2    9758330   both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
                                                                                              latency 10 cycles
+place-4    9d981b6   cce_partition  placement     -9.6      -0.08       --    --        --   reserve 146.4 ps
+place-4    9d981b6   cce_top        placement     -98.0     -2.6        --    --        --   13,557 own cells
+place-5    5e00923   cce_partition  placement     -2.0      -0.002      --    --        --   reserve 272.8 ps
+place-5    5e00923   cce_top        placement     0.0       0           --    --        --   13,594 own cells
+cts-1      5e00923   cce_partition  clock tree    -42.5     -24.8       3.7   --        --   13,356 hold buffers
+route-1    5e00923   cce_partition  global route  -66.9     -44.4       5.9   0         --   62% utilization
+route-1    5e00923   cce_partition  detailed      --        --          --    --        0    routed in 1 minute
+route-2    7495368   cce_partition  clock tree    -16.4     -0.06       1.5   --        --   11,494 hold buffers
+route-2    7495368   cce_partition  global route  -41.1     -0.16       4.9   0         --
+route-2    7495368   cce_partition  routed        -24.6     -0.04       9.6   0         0    32,873, 63%, 116,318 cells
+route-2    7495368   cce_top        placement     0.0       0           --    --        --   13,602 own cells
+route-2    7495368   cce_top        clock tree    -93.8     -99.1       0.8   --        --   axi_clk delayed 816 ps
+route-2    7495368   cce_top        global route  --        --          --    27,499    --   GRT-0116, stopped
+bench-3    7495368   both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
+                                                                                             latency 11 cycles
 =========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
 
 2 Records
@@ -99,10 +116,92 @@ copied per lane. The setup reserve into the C4 size and mode registers is
 packer's ``hold_q`` enable, not by the data path where the raw-fallback change
 lands.
 
-2.5 Not run
+2.5 place-4 and place-5: the top's long routes
+-----------------------------------------------
+
+The fixes after place-3 are in commits 9d981b6 and 5e00923: two fabric pipe
+stages each way for partitions 0 and 1, one reset register per partition at
+the top, the bridge's core half registering the held access on arrival with
+two stages to each partition, a request register per partition beside the
+index banks, a local copy of the held address for the index's read
+multiplexer, per-word copies of the ingress phase and per-lane copies of the
+C4 hold. Repair's longest unbuffered wire went from 60 to 180 um, since the
+tool warns that shorter limits add delay. The bench passes every run; the
+latency figure rose from 10 to 11 cycles with the request register.
+
+===============  ==========  ==========  ===========
+Level            place-3     place-4     place-5
+===============  ==========  ==========  ===========
+cce_partition    -49.6 ps    -9.6 ps     -2.0 ps
+cce_top          -154.4 ps   -98.0 ps    0.0 ps
+reserve into C4  101.5 ps    146.4 ps    272.8 ps
+===============  ==========  ==========  ===========
+
+place-4's last top path was the bridge's address into the index read
+multiplexer (32 endpoints, -98.0 ps), which place-5 cut with the local copy.
+Both levels then met the -33 ps aim, and the reserve met 250 ps.
+
+2.6 cts-1 and route-1: first clock tree and routes of the partition
+-------------------------------------------------------------------
+
+On commit 5e00923 the tree reached 400 to 411 ps of insertion with 10.8 ps
+of skew, and setup fell to -42.5 ps, 1,007 of the misses on
+``net_restore_ready`` into the 1024 enables of the restore port register.
+Every port path loses about 40 ps there, because the port budget counts
+from the late-derated mean arrival and the register captures on the
+early-derated tree (5% of 400 ps each way). Four tree trials in a scratch
+folder (skew limit 60 ps with larger clusters, SLVT cells allowed, larger
+buffers, longer buffer spacing) gave -54.3, -50.1, -45.8 and -52.8 ps, so
+the tree's settings were not the cause. The fix was in the RTL (commit
+7495368): the port's data register got a clock gate of its own, so that
+ready meets one gate, and the ingress head select got one copy per word.
+route-1 routed this database in detail in about a minute with no violations.
+
+2.7 route-2: partition to GDS
+-----------------------------
+
+On commit 7495368 the partition met placement (0.0 ps), reached -16.4 ps
+after the tree (at high effort) and -41.1 ps at global route, routed with no
+violations and was repaired on the routed layout. The first extraction read
+the fast corner without wires (hold -21.9 ps); writing the SPEF and reading
+it back for both corners gave the figures below. Lines of the final report::
+
+    worst setup slack -24.6 ps, total -40 ps
+    worst hold slack 9.6 ps, total 0 ps
+    u_restore_egress.u_data_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)  808.86  833.50  -24.64 (VIOLATED)
+    u_regs.access_wdata[27]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)  986.12  994.81   -8.69 (VIOLATED)
+
+Three endpoints miss: the new clock gate's enable, whose clock arrives about
+250 ps before the registers', and two bits of the configuration write data
+behind ``cfg_valid``. The layout has 0 unrouted nets, 63% utilization,
+116,318 synthesized cells and 147,109 standard cells with the tree and
+buffers (0.05% SLVT). The clock report gives 402.5 to 415.4 ps at SS with
+12.9 ps of skew over registers (21.7 ps with the SRAMs) and 29.4 ps of clock
+pin slew at TT. The final netlist is equivalent to the RTL (scan_en and
+test_mode at 0, scan outputs left out), the reserve into C4 is 260.6 ps, and
+the scan shift check passed on the placed netlist.
+
+2.8 route-2: top
+----------------
+
+The top on the routed partition's views met placement (0.0 ps). The first
+tree left axi_clk at 71 ps against 483 to 839 ps on clk, whose tree waits
+for the partitions' 400 ps of insertion, and missed by 626.5 ps on paths
+between the two clocks. The flow now delays the axi_clk root by a chain of
+32 buffers to the clk registers' mean (892 against 878 ps), after which the
+worst miss is -93.8 ps on the network inputs into partition 3: with about
+880 ps of insertion the late and early derates take about 90 ps from every
+port path. Hold repair put 7,393 buffers on these inputs, most of them in the
+15 um port strip, and global routing overflowed by about 28,800 tracks at the
+strip's ends and at the partitions' pins (GRT-0116); the detailed router
+reported that pins lie behind the partitions' obstructions and went from
+149,337 to 524,506 violations in two passes. The top now routes on with the
+overflow and stops after three passes, so that it reaches GDS and sign-off
+with these listed misses. The next work is the pin access of the abstract
+and a shorter top tree.
+
+2.9 Not run
 -----------
 
-Clock tree synthesis, routing, GDS, the whole sign-off run, gate-level
-simulation, coverage, equivalence of the placed netlist and the scan shift
-simulation have not run on these layouts. Mutants ran once on the top's
-bench (``signoff run --only mutants``): both items passed in 1,137 s.
+Flat timing on the routed netlists of both levels and the top's whole
+sign-off run are recorded below once they have run.

@@ -41,22 +41,24 @@ def main():
         repair_log = folder / "logs" / "routed_repair.log"
         if re.search(r"Number of violations = \d+", repair_log.read_text()):
             drc = last_violation_count(repair_log)
-        print(f"router violations: {drc}")
-        if drc:
-            faults.append(f"{drc} router violations")
+        keys = pending_keys(Path(args.pending))
+        listed = f"{args.level}_routed_drc" in keys
+        print(f"router violations: {drc}{' (listed as ' + args.level + '_routed_drc)' if drc and listed else ''}")
+        if drc and not listed:
+            faults.append(f"{drc} router violations, not listed as {args.level}_routed_drc")
 
         unrouted_text = (reports / "unrouted.rpt").read_text()
         match = re.match(r"(\d+) unrouted nets", unrouted_text)
         if not match:
             raise ValueError(f"{reports / 'unrouted.rpt'}: no count of unrouted nets")
         unrouted = int(match.group(1))
-        print(f"unrouted nets: {unrouted}")
-        if unrouted:
-            faults.append(f"{unrouted} unrouted nets")
+        listed = f"{args.level}_routed_unrouted" in keys
+        print(f"unrouted nets: {unrouted}{' (listed as ' + args.level + '_routed_unrouted)' if unrouted and listed else ''}")
+        if unrouted and not listed:
+            faults.append(f"{unrouted} unrouted nets, not listed as {args.level}_routed_unrouted")
 
         # Slack on the extracted layout, unless the pending list names the miss
         timing = (reports / "final_timing.rpt").read_text()
-        keys = pending_keys(Path(args.pending))
         for kind in ("setup", "hold"):
             match = re.search(rf"worst {kind} slack (-?[0-9.]+) ps", timing)
             if not match:

@@ -121,6 +121,8 @@ set cts(hold_margin)          6
 # Routing
 # -----------------------------------------------------------------------------
 set route(adjustment)         0.10
+set route(allow_congestion)   0
+set route(end_iteration)      0
 set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(rc_rules)           $platform/rcx_patterns.rules

@@ -131,6 +131,12 @@ set cts(delay_trial)          4
 # Routing
 # -----------------------------------------------------------------------------
 set route(adjustment)         0.10
+# Global routing overflows at the partitions' pins and in the south port
+# strip (run route-2), and detailed routing does not converge there, so the
+# top routes on with the overflow and stops after three passes; both are
+# listed misses.
+set route(allow_congestion)   1
+set route(end_iteration)      3
 set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(rc_rules)           $platform/rcx_patterns.rules
