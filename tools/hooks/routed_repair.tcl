@@ -4,9 +4,12 @@
 # =============================================================================
 
 # Setup and hold repair on extracted wires, with detailed routing after each
-# round; rounds that lose are taken back.
-set_effort high
-repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
-                     -extract_args [list -ext_model_file $::route(rc_rules)] \
-                     -route_args [list -bottom_routing_layer $::design(min_layer) \
-                                       -top_routing_layer $::design(max_layer)]
+# round; rounds that lose are taken back. A layout whose routing stopped with
+# violations is not repaired, since each round would route it again.
+if {$::route(end_iteration) == 0} {
+  set_effort high
+  repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
+                       -extract_args [list -ext_model_file $::route(rc_rules)] \
+                       -route_args [list -bottom_routing_layer $::design(min_layer) \
+                                         -top_routing_layer $::design(max_layer)]
+}
