@@ -17,35 +17,38 @@ worst hold slack at FF. Synthesis slack is the synthesis tool's own layout
 estimate. Routed figures are the flow's own extraction, not the sign-off
 command's. Hold, overflow and DRC are not reached before routing.
 
-=========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
-Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold  Overflow  DRC  Area (um2), cells
-=========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
-synth-1    20b4029   cce_partition  synthesis     -78       n/a         --    --        --   34,396, 173,040 (LANES 4)
-synth-1    20b4029   cce_partition  synthesis     -23       n/a         --    --        --   27,762, 117,080 (LANES 2)
-place-1    20b4029   cce_partition  placement     -64.8     -41.7       --    --        --   40,284 (LANES 4)
-place-1    20b4029   cce_top        placement     -438      -89         --    --        --   on the LANES 4 views
-place-2    e69cbbd   cce_partition  placement     -30.6     -0.97       --    --        --   31,627, 121,968 cells
-place-2    e69cbbd   cce_top        placement     -342.6    -26.6       --    --        --   7,422 own cells
-place-3    9758330   cce_partition  placement     -49.6     -2.27       --    --        --   31,642, 120,490 cells
-place-3    9758330   cce_top        placement     -154.4    -36.8       --    --        --   own cells
-bench-2    9758330   both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
-                                                                                             latency 10 cycles
-place-4    9d981b6   cce_partition  placement     -9.6      -0.08       --    --        --   reserve 146.4 ps
-place-4    9d981b6   cce_top        placement     -98.0     -2.6        --    --        --   13,557 own cells
-place-5    5e00923   cce_partition  placement     -2.0      -0.002      --    --        --   reserve 272.8 ps
-place-5    5e00923   cce_top        placement     0.0       0           --    --        --   13,594 own cells
-cts-1      5e00923   cce_partition  clock tree    -42.5     -24.8       3.7   --        --   13,356 hold buffers
-route-1    5e00923   cce_partition  global route  -66.9     -44.4       5.9   0         --   62% utilization
-route-1    5e00923   cce_partition  detailed      --        --          --    --        0    routed in 1 minute
-route-2    7495368   cce_partition  clock tree    -16.4     -0.06       1.5   --        --   11,494 hold buffers
+=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
+Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold  Overflow  DRC      Area (um2), cells
+=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
+synth-1    20b4029   cce_partition  synthesis     -78       n/a         --    --        --       34,396, 173,040 (LANES 4)
+synth-1    20b4029   cce_partition  synthesis     -23       n/a         --    --        --       27,762, 117,080 (LANES 2)
+place-1    20b4029   cce_partition  placement     -64.8     -41.7       --    --        --       40,284 (LANES 4)
+place-1    20b4029   cce_top        placement     -438      -89         --    --        --       on the LANES 4 views
+place-2    e69cbbd   cce_partition  placement     -30.6     -0.97       --    --        --       31,627, 121,968 cells
+place-2    e69cbbd   cce_top        placement     -342.6    -26.6       --    --        --       7,422 own cells
+place-3    9758330   cce_partition  placement     -49.6     -2.27       --    --        --       31,642, 120,490 cells
+place-3    9758330   cce_top        placement     -154.4    -36.8       --    --        --       own cells
+bench-2    9758330   both           RTL bench     n/a       n/a         --    --        --       save 2.00, restore 2.00,
+                                                                                                 latency 10 cycles
+place-4    9d981b6   cce_partition  placement     -9.6      -0.08       --    --        --       reserve 146.4 ps
+place-4    9d981b6   cce_top        placement     -98.0     -2.6        --    --        --       13,557 own cells
+place-5    5e00923   cce_partition  placement     -2.0      -0.002      --    --        --       reserve 272.8 ps
+place-5    5e00923   cce_top        placement     0.0       0           --    --        --       13,594 own cells
+cts-1      5e00923   cce_partition  clock tree    -42.5     -24.8       3.7   --        --       13,356 hold buffers
+route-1    5e00923   cce_partition  global route  -66.9     -44.4       5.9   0         --       62% utilization
+route-1    5e00923   cce_partition  detailed      --        --          --    --        0        routed in 1 minute
+route-2    7495368   cce_partition  clock tree    -16.4     -0.06       1.5   --        --       11,494 hold buffers
 route-2    7495368   cce_partition  global route  -41.1     -0.16       4.9   0         --
-route-2    7495368   cce_partition  routed        -24.6     -0.04       9.6   0         0    32,873, 63%, 116,318 cells
-route-2    7495368   cce_top        placement     0.0       0           --    --        --   13,602 own cells
-route-2    7495368   cce_top        clock tree    -93.8     -99.1       0.8   --        --   axi_clk delayed 816 ps
-route-2    7495368   cce_top        global route  --        --          --    27,499    --   GRT-0116, stopped
-bench-3    7495368   both           RTL bench     n/a       n/a         --    --        --   save 2.00, restore 2.00,
-                                                                                             latency 11 cycles
-=========  ========  =============  ============  ========  ==========  ====  ========  ===  =========================
+route-2    7495368   cce_partition  routed        -24.6     -0.04       9.6   0         0        32,873, 63%, 116,318 cells
+route-2    7495368   cce_top        placement     0.0       0           --    --        --       13,602 own cells
+route-2    7495368   cce_top        clock tree    -93.8     -99.1       0.8   --        --       axi_clk delayed 816 ps
+route-2    7495368   cce_top        global route  -175.6    -236.4      0.8   28,820    --       routed on with overflow
+route-2    7495368   cce_top        routed        -139.1    -107.9      -7.9  --        119,544  228,382 um2 with partitions
+bench-3    7495368   both           RTL bench     n/a       n/a         --    --        --       save 2.00, restore 2.00,
+                                                                                                 latency 11 cycles
+signoff-1  7495368   cce_partition  sign-off      -12.8     -0.015      pass  --        0        fails: electrical, slack,
+                                                                                                 gatesim
+=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
 
 2 Records
 =========
@@ -200,8 +203,63 @@ overflow and stops after three passes, so that it reaches GDS and sign-off
 with these listed misses. The next work is the pin access of the abstract
 and a shorter top tree.
 
-2.9 Not run
------------
+2.9 route-2: flat timing across the hierarchy
+---------------------------------------------
 
-Flat timing on the routed netlists of both levels and the top's whole
-sign-off run are recorded below once they have run.
+``scripts/flat_timing.tcl`` linked the top's final netlist with the
+partition's in all four copies and read each copy's SPEF by path with the
+top's own (``make flat-timing FLAT_VIEWS=final``). The results are below.
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      -164.0       12.9
+func    FF      59.2         -8.6
+shift   SS      796.3        12.9
+shift   FF      901.8        -8.6
+======  ======  ===========  ==========
+
+The worst setup paths end at the ingress pin registers of partitions 3 and 0
+behind the top's network inputs, and the worst hold paths at the top's
+memory-fabric outputs. Lines of the reports::
+
+    u_partition_3/u_save_ingress.pin_data_q[745]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1367.13 1531.18 -164.04 (VIOLATED)
+    u_partition_0/u_save_ingress.pin_data_q[840]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1370.49 1504.63 -134.14 (VIOLATED)
+    mf_wr_data[1003] (output)             509.31  500.71   -8.59 (VIOLATED)
+
+2.10 signoff-1: whole sign-off of the partition
+-----------------------------------------------
+
+``signoff run signoff/cce_partition.toml -j 2`` ran on the route-2 layout
+(RTL of commit 7495368, flow of commit 10ddbff). The items that failed are below; every other check passed
+or had nothing to judge.
+
+===========  ======================================================================
+Check        Lines of the report
+===========  ======================================================================
+electrical   slew/func/SS: 26 pins over; worst load_slew236635/A 0.4296 ns (at
+             most 0.32), u_unpacker.g_fine[0][1][2]$_DFFE_PP_/SE; the same in shift
+electrical   port_buffers: 47 ports meet logic with no buffer or pad between:
+             net_save_data[257], net_save_data[260] and 45 more
+slack        setup/func/SS: -0.012762 ns, net_restore_ready to
+             u_restore_egress.u_data_gate.u_icg/ENA; 2 of 48897 endpoints miss
+===========  ======================================================================
+
+The slew misses are on one branch of the scan enable's buffer tree, and the
+port buffers were taken out by timing repair on paths that met. Both are for
+a repair round on the routed layout. Sign-off's extraction reads the setup
+miss as -12.8 ps against -24.6 ps by the flow's.
+The gate-level runs of the bench on the partition's netlists failed from
+the all-ones start state and from random seed 2 (20 of 40 runs), each at time
+0 on the index's assertion that a bank sees no partition read and write in
+one cycle: such a start state shows the synchronized reset as released
+before the synchronizers clear, so the assertion is armed with unknown
+request registers. The runs from seeds 1 and 3 passed.
+
+2.11 Not run
+------------
+
+The whole sign-off run of the top has not run on the route-2 layout. The
+LANES = 4 build fails its credits run and gives 3.42 restore sectors per
+cycle in the workload run; both are listed misses of a build that is not the
+one laid out.

@@ -10,44 +10,62 @@ again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 port. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, and the review table doc/design_review.rst.
 
-![Placed partition (run place-3)](runs/cce_partition_placed.png)
+![Routed partition (run route-2)](runs/cce_partition_routed.png)
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock tree, routing and the whole sign-off run are still open.
+The design is **not signed off**. Both levels are routed to GDS at full size;
+the partition is routed clean, the top is not (see Open). The RTL is frozen at
+commit 7495368. Figures name their run in runs/README.rst; routed timing is
+the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 666.7 ps | partition -49.6 ps, top -154.4 ps at placement | place-3 (runs/) |
-| Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2, 4.00 at LANES = 4 | bench-2, `make lanes4` |
-| Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2, 4.00 at LANES = 4 | bench-2 |
-| Restore latency | at most 11 cycles | 10 (9 at LANES = 4) | bench-2 |
-| Partition cells | 72,000 planned | 121,968 at LANES = 2 | synth-1, place-2 |
-| Partition utilization | 63% | 60% after placement | place-3 |
-| SLVT share | at most 28% | 3.9% (partition), 0.3% (top) | place-3 synthesis |
-| Reserve into C4 size and mode registers | 250 ps | 101.5 ps | place-2 |
-| Static IR drop, hold at FF, DRC, LVS | see the limits | not run | |
+| Core clock at SS, partition | 666.7 ps | -24.6 ps setup routed (3 endpoints), hold +9.6 ps at FF | route-2 |
+| Core clock at SS, top | 666.7 ps | -139.1 ps setup, -7.9 ps hold routed; flat -164.0 ps setup, -8.6 ps hold | route-2 |
+| Placed slack, both levels | no worse than -33 ps | partition -2.0 ps, top 0.0 ps | place-5 |
+| Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
+| Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
+| Restore latency | at most 11 cycles | 11 | bench-3 |
+| Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
+| Partition utilization | 63% | 63% routed | route-2 |
+| SLVT share | at most 28% | 0.05% (partition), 0.0% (top) routed | route-2 |
+| Reserve into C4 size and mode registers | 250 ps | 260.6 ps routed, 272.8 ps placed | place-5, route-2 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | 12.9 ps over registers, 21.7 ps with SRAMs, 29.4 ps slew | route-2 |
+| Router violations | none | partition 0, top 119,544 | route-2 |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
+| Equivalence of final netlists | proved | both levels equivalent | route-2 |
+| Whole sign-off run | SIGNOFF PASS | partition fails on electrical, slack and gate-level runs (all listed); top not run | signoff-1 |
 
 ## Test
 
     make test
 
 runs `signoff run --only lock,design,bench` on both levels. CI (.ci/run) also
-runs the model tests, mutants, the flow of both levels to placement, the early
-sign-off on the placed designs and the floorplan check. `make lanes2` and
-`make lanes4` run the stream tests at each lane count.
+runs the model tests, mutants, the flow of both levels to GDS, the routed
+check, equivalence of both final netlists, the early sign-off on the placed
+designs, the floorplan check, the scan shift simulation and the four-state
+reset check. `make lanes2` and `make lanes4` run the stream tests at each
+lane count, and `make signoff` rebuilds every level and runs the whole
+sign-off.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, and the
 tools named in tools/README.rst (synthesis, place and route, simulation and
-equivalence), with OpenROAD, Verilator, Yosys and Python 3. The ASAP7 kit is
-taken from the flow's platform folder.
+equivalence), with OpenROAD, KLayout, Verilator, Yosys and Python 3. The ASAP7
+kit is taken from the flow's platform folder.
 
 ## Open
 
-Misses stand in signoff/pending. Clock trees, routing, GDS, hand-off views and
-the whole sign-off run are not done. The top misses at placement on partition
-0's fabric route, the configuration bridge and the reset to the far
-partitions (runs/README.rst, section 2.4).
+Misses stand in signoff/pending. The top's routes do not converge: global
+routing overflows at the partitions' pins and in the south port strip, where
+hold repair puts thousands of buffers on the network inputs, and the detailed
+router stops after three passes with 119,544 violations. The top's port
+paths lose about 90 ps to the derates on 880 ps of clock insertion. The next
+work is the pin access of the partition's abstract, a shorter top tree and
+the hold budget of the network inputs. The partition's whole sign-off run
+fails on a branch of the scan enable tree, on port buffers that repair took
+out, on one setup path of 12.8 ps and on netlist runs from two start states;
+the top's whole sign-off run has not run. The save and restore goals of 4.0
+sectors per cycle misstate the requirements, which accept 2 lanes.
