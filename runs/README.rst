@@ -15,7 +15,8 @@ slack at SS with 5% derates and 20 ps uncertainty, on ideal clocks after
 placement and on the propagated tree from the clock tree on; hold is the
 worst hold slack at FF. Synthesis slack is the synthesis tool's own layout
 estimate. Routed figures are the flow's own extraction, not the sign-off
-command's. Hold, overflow and DRC are not reached before routing.
+command's. Hold, overflow and DRC are not reached before routing. The RTL is
+frozen at commit 7495368, on which route-2 and signoff-1 ran.
 
 =========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
 Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold  Overflow  DRC      Area (um2), cells
