@@ -56,6 +56,9 @@ module cce_tb;
   // Fabric entry delay of the latency figure
   localparam int          ENTRY_DELAY [PARTS] = '{4, 4, 2, 2};
 
+  // Rising edges of clk with rst_n high up to the one that raises mf_link_up
+  localparam int          LINK_UP_CYCLES [PARTS] = '{10, 10, 8, 8};
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -366,6 +369,33 @@ module cce_tb;
         fail($sformatf("rst_n low for %0d cycles: save_ready %b restore_valid %b wr_valid %b rd_req_valid %b link_up %b",
                        core_reset_cycles, net_save_ready, net_restore_valid, mf_wr_valid, mf_rd_req_valid,
                        mf_link_up));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Link-up time
+  // ==========================================================================
+
+  // Sampled at the falling edge of clk, where mf_link_up and the cycle count
+  // of the rising edge before it are both settled
+  bit link_timed [PARTS];
+  bit link_noted [PARTS];
+
+  always @(negedge clk) begin
+    for (int k = 0; k < PARTS; k++) begin
+      if (core_run_cycles == 0) begin
+        link_timed[k] = 0;
+      end else if (mf_link_up[k] === 1'b1 && !link_timed[k]) begin
+        link_timed[k] = 1;
+        if (!link_noted[k]) begin
+          $display("NOTE partition %0d: mf_link_up rises %0d clk cycles after rst_n", k, core_run_cycles);
+          link_noted[k] = 1;
+        end
+        if (core_run_cycles != LINK_UP_CYCLES[k]) begin
+          fail($sformatf("partition %0d: mf_link_up rose %0d clk cycles after rst_n, expected %0d",
+                         k, core_run_cycles, LINK_UP_CYCLES[k]));
+        end
       end
     end
   end
@@ -1806,6 +1836,66 @@ module cce_tb;
   // Run: roundtrip
   // ==========================================================================
 
+  // A partition uses one bank at most every second cycle, so an AXI4-Lite
+  // access to the index waits one clk cycle at most. That cycle can cost one
+  // axi_clk cycle of the answer, hence the allowance of two clk cycles.
+  localparam int INDEX_WAIT_ALLOWED = 2;
+  localparam int INDEX_READ_OFFSETS = 24;
+
+  task automatic timed_index_read(int k, int group, int word, output logic [31:0] value, output int cycles);
+    longint begin_cycle;
+    axi_cycle_edge();
+    begin_cycle = cycle;
+    top_read(index_address(k, group) + 16'(4 * word), value);
+    cycles = int'(cycle - begin_cycle);
+  endtask
+
+  // Index reads of partition 3's even records (bank 6) at each axi_clk cycle
+  // from the start of its restore. The restore only reads the index, so the
+  // records keep the values of the save.
+  task automatic index_reads_during_restore();
+    group_t      groups[$];
+    ref_stream   stream;
+    bit [33:0]   base;
+    logic [31:0] value;
+    int          group;
+    int          idle_cycles;
+    int          cycles;
+    int          longest;
+
+    set_fast(3);
+    hub[3].set_timing(0, 2, 1, 2, 0, 2);
+    groups = {groups, mixed_groups(24)};
+    base = random_base();
+    save_stream_on(3, base, groups, 0);
+    stream = save_stream[3];
+
+    timed_index_read(3, 0, 0, value, idle_cycles);
+    longest = idle_cycles;
+    for (int offset = 0; offset < INDEX_READ_OFFSETS; offset++) begin
+      group = 2 * (offset % 12);
+      start_restore(3, base, stream);
+      repeat (offset) @(posedge axi_clk);
+      for (int word = 0; word < 2; word++) begin
+        timed_index_read(3, group, word, value, cycles);
+        if (value !== stream.records[group][32*word +: 32]) begin
+          fail($sformatf("partition 3: word %0d of record %0d reads 0x%08h during a restore, expected 0x%08h",
+                         word, group, value, stream.records[group][32*word +: 32]));
+        end
+        if (cycles > longest) begin
+          longest = cycles;
+        end
+      end
+      finish_restore(3, base, stream, 4000);
+    end
+    $display("NOTE index read of an idle partition %0d clk cycles, during a restore at most %0d",
+             idle_cycles, longest);
+    if (longest > idle_cycles + INDEX_WAIT_ALLOWED) begin
+      fail($sformatf("index read took %0d clk cycles during a restore, %0d when idle, at most %0d more allowed",
+                     longest, idle_cycles, INDEX_WAIT_ALLOWED));
+    end
+  endtask
+
   task automatic run_roundtrip();
     group_t      first_groups[$];
     group_t      second_groups[$];
@@ -1872,6 +1962,8 @@ module cce_tb;
     if (record !== 64'hFEDC_BA98_7654_3210) begin
       fail($sformatf("neighbouring record changed to 0x%016h", record));
     end
+
+    index_reads_during_restore();
   endtask
 
   // ==========================================================================
