@@ -432,6 +432,10 @@ Event                  Effect
                        completes there. Saves and restores go on.
 =====================  ===========================================================
 
+After ``rst_n`` rises, ``mf_link_up`` of partitions 2 and 3 rises on the 8th
+rising edge of ``clk`` with ``rst_n`` high, counting the first as 1, and that
+of partitions 0 and 1 on the 10th, behind the two stages of the fabric pipe.
+
 The minimum reset lengths below cover the synchronizers, the partition's
 reset registers and every pipeline and handshake that the reset clears.
 
