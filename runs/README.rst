@@ -48,7 +48,7 @@ route-2    7495368   cce_top        routed        -139.1    -107.9      -7.9  --
 bench-3    7495368   both           RTL bench     n/a       n/a         --    --        --       save 2.00, restore 2.00,
                                                                                                  latency 11 cycles
 signoff-1  7495368   cce_partition  sign-off      -12.8     -0.015      pass  --        0        fails: electrical, slack,
-                                                                                                 gatesim
+                                                                                                 gatesim, mutants
 =========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
 
 2 Records
@@ -244,7 +244,17 @@ electrical   port_buffers: 47 ports meet logic with no buffer or pad between:
              net_save_data[257], net_save_data[260] and 45 more
 slack        setup/func/SS: -0.012762 ns, net_restore_ready to
              u_restore_egress.u_data_gate.u_icg/ENA; 2 of 48897 endpoints miss
+gatesim      fails from seed2, ones: cce_index.sv:180: Assertion failed in
+             cce_tb.dut.u_index.g_bank[3] (20 of 40 netlist runs)
+mutants      all: 83.333 % (at least 85), 25 of 30 caught
 ===========  ======================================================================
+
+The run passed lock, size, structure, design, crossings, grid, LVS,
+placement, equivalence, power, IR drop, parasitics, corners, coverage, the
+bench, routing and DRC. Its remaining checks had not reported when these
+records were written. The mutant run used the bench before the link-up and
+index checks of commit b96f857, with which the top's mutant run catches 27
+of 30 (90%).
 
 The slew misses are on one branch of the scan enable's buffer tree, and the
 port buffers were taken out by timing repair on paths that met. Both are for

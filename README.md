@@ -35,7 +35,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 119,544 | route-2 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-2 |
-| Whole sign-off run | SIGNOFF PASS | partition fails on electrical, slack and gate-level runs (all listed); top not run | signoff-1 |
+| Whole sign-off run | SIGNOFF PASS | partition fails on electrical, slack, gate-level runs and mutants (all listed); top not run | signoff-1 |
 
 ## Test
 
@@ -66,6 +66,7 @@ paths lose about 90 ps to the derates on 880 ps of clock insertion. The next
 work is the pin access of the partition's abstract, a shorter top tree and
 the hold budget of the network inputs. The partition's whole sign-off run
 fails on a branch of the scan enable tree, on port buffers that repair took
-out, on one setup path of 12.8 ps and on netlist runs from two start states;
-the top's whole sign-off run has not run. The save and restore goals of 4.0
+out, on one setup path of 12.8 ps, on netlist runs from two start states and
+on mutants (83.3% on the bench before its last two checks); the top's whole
+sign-off run has not run. The save and restore goals of 4.0
 sectors per cycle misstate the requirements, which accept 2 lanes.
