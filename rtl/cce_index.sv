@@ -176,8 +176,21 @@ module cce_index
       .rdata (bank_rdata[bank])
     );
 
-    // One partition access per bank and cycle
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_hit && read_hit));
+    // One partition access per bank and cycle. The check is armed only once a
+    // clock edge has seen reset: a netlist run from a random or all-ones start
+    // state shows the synchronized reset as released before the request
+    // registers have ever been cleared.
+`ifndef SYNTHESIS
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                     !(write_hit && read_hit));
+`endif
   end
 
   // ==========================================================================
