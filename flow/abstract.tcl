@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source_hook abstract
 
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : $abstract(source)}]
 read_db $build_dir/$source.odb
@@ -49,5 +50,8 @@ if {$source eq "11_finish"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level \
                    $views/${level}_$corner.lib
 if {$corner eq [lindex $abstract(corners) 0]} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  # The hook says how the obstructions are drawn; the top's router must reach
+  # the pins at the edge from outside (run route-2 lost them behind
+  # obstructions that covered each layer whole).
+  write_abstract_lef {*}[tool_options write_abstract_lef] $views/$level.lef
 }

@@ -179,6 +179,15 @@ proc source_hook {stage} {
   }
 }
 
+# Options of a command that only the installed tool takes, which its hooks
+# give in ::tool_options(COMMAND); none where no hook gives any.
+proc tool_options {command} {
+  if {[info exists ::tool_options($command)]} {
+    return $::tool_options($command)
+  }
+  return {}
+}
+
 # -----------------------------------------------------------------------------
 # Stage databases
 # -----------------------------------------------------------------------------

@@ -77,7 +77,7 @@ ROUTE_CORNERS := CORNERS="SS FF"
 $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/6_repair.odb $(call stamp,flow/clock_tree.tcl) $(call hook,clock_tree)
 	$(call flow_stage,clock_tree,$(LEVEL),$(ROUTE_CORNERS))
 
-$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_clock_tree.odb $(call stamp,flow/global_route.tcl)
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_clock_tree.odb $(call stamp,flow/global_route.tcl) $(call hook,global_route)
 	$(call flow_stage,global_route,$(LEVEL),$(ROUTE_CORNERS))
 
 $(FLOW_BUILD)/9_detailed_route.odb: $(FLOW_BUILD)/8_global_route.odb $(call stamp,flow/detailed_route.tcl)
@@ -125,7 +125,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
 ABSTRACT_SOURCE ?= 11_finish
 abstract: $(PARTITION_VIEWS)
 
-$(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb $(call stamp,flow/abstract.tcl) \
+$(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb $(call stamp,flow/abstract.tcl) $(call hook,abstract) \
                       $(call stamp,constraints/cce_partition_func.sdc)
 	$(call flow_stage,abstract,cce_partition,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_SS)
 	$(call flow_stage,abstract,cce_partition,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_TT)

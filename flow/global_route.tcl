@@ -22,7 +22,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose \
 # Repair on the routes
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+# The scan enable and test mode nets are repaired too: the clock tree and hold
+# buffers move their loads after placement, and a branch of the scan enable
+# tree broke the slew limit at sign-off (run signoff-1).
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) {*}[tool_options repair_design]
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose

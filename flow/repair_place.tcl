@@ -15,11 +15,11 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Every switching port gets a buffer of its own. The scan enable and test mode
 # are held by case analysis in the functional constraints, so their nets are
-# buffered only on request.
+# buffered only where the hook asks for it.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) -case_ports \
-              -max_wire_length $repair(max_wire_length)
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
+              -max_wire_length $repair(max_wire_length) {*}[tool_options repair_design]
 repair_timing -setup
 
 # The offset loop's fence is brought up to date before legalization: logic

@@ -101,6 +101,9 @@ set repair(cap_margin)        10
 set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
+# Every switching port keeps its buffer through repair: timing repair took 47
+# input buffers out of run signoff-1's layout.
+set repair(keep_port_buffers) 1
 
 # -----------------------------------------------------------------------------
 # Clock tree

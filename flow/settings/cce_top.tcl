@@ -106,6 +106,9 @@ set repair(cap_margin)        10
 set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
+# The top's port buffers feed the partitions' pins straight, and hold repair
+# must be free to pad those nets, so repair keeps its default there.
+set repair(keep_port_buffers) 0
 
 # -----------------------------------------------------------------------------
 # Clock tree
