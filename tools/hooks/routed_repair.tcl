@@ -8,6 +8,10 @@
 # violations is not repaired, since each round would route it again.
 if {$::route(end_iteration) == 0} {
   set_effort high
+  # Port buffers stay where the level's settings ask for it (see repair_place.tcl).
+  if {$::repair(keep_port_buffers)} {
+    set_opt_config -keep_port_buffers 1
+  }
   repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
                        -extract_args [list -ext_model_file $::route(rc_rules)] \
                        -route_args [list -bottom_routing_layer $::design(min_layer) \
