@@ -242,6 +242,20 @@ if {$level eq "cce_top"} {
     puts $report [format "%-28s %8.3f um" "channel $i" [expr {$east_edge - $west_edge}]]
   }
 
+  # The side margins beside the outer partitions hold no cells either: in run
+  # route-2 and its repeat the port buffers of the strip's ends were legalized
+  # into them, and the routes between them and the strip held two thirds of
+  # the router's violations.
+  set columns [lsort -real [dict values $part_x]]
+  foreach side [list [list $margin [lindex $columns 0]] \
+                     [list [expr {[lindex $columns end] + $part_width}] [expr {$die_width - $margin}]]] {
+    lassign $side west_edge east_edge
+    set region [list $west_edge $part_y $east_edge [expr {$part_y + $part_height}]]
+    remove_rows {*}[lmap value $region { expr {round($value * $dbu)} }]
+    create_blockage -region $region
+    puts $report [format "%-28s %8.3f um" "side margin" [expr {$east_edge - $west_edge}]]
+  }
+
   # The strip under the partitions is kept for the network port buffers: the
   # global placer leaves it free, and legalization may still put them there.
   create_blockage -soft -region [list $margin $margin [expr {$die_width - $margin}] $part_y]

@@ -24,8 +24,9 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose \
 estimate_parasitics -global_routing
 # The scan enable and test mode nets are repaired too: the clock tree and hold
 # buffers move their loads after placement, and a branch of the scan enable
-# tree broke the slew limit at sign-off (run signoff-1).
-repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) {*}[tool_options repair_design]
+# tree broke the slew limit at sign-off (run signoff-1). The slew margin on
+# the routes is the level's repair(route_slew_margin).
+repair_design -slew_margin $repair(route_slew_margin) -cap_margin $repair(cap_margin) {*}[tool_options repair_design]
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose

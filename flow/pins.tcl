@@ -51,7 +51,12 @@ proc notch_pin_size {layer edge} {
 proc notch_location {layer edge location} {
   lassign $location x y
   set grid  [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set inset [expr {[tcl::mathfunc::max {*}[notch_pin_size $layer $edge]] / 2}]
+  # The router takes the notch outside the L-shaped die as an obstruction, so
+  # a pin that touches the notch edge shorts it and breaks its end-of-line
+  # spacing (every notch pin did in the second top run after route-2), and
+  # one that stands closer than the wide-metal spacing (0.072 um) breaks that:
+  # the pins stand pins(notch_gap) inside the edge.
+  set inset [expr {[tcl::mathfunc::max {*}[notch_pin_size $layer $edge]] / 2 + $::pins(notch_gap)}]
   if {$edge eq "notch_south"} {
     lassign [$grid getGridPatternX 0] origin count step
     set x [expr {($origin + $step * round(($x * $::dbu - $origin) / $step)) / double($::dbu)}]

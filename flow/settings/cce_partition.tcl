@@ -98,6 +98,10 @@ set place(seed)               1
 # -----------------------------------------------------------------------------
 set repair(slew_margin)       10
 set repair(cap_margin)        10
+# Slew margin of the repair on the global routes: sign-off's extraction read
+# the scan enable at two clock gates 9% over the limit on a net that this
+# repair had left 10% under it (first run after signoff-1).
+set repair(route_slew_margin) 25
 set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0

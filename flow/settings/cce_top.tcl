@@ -50,6 +50,7 @@ set pins(side_layers)         {M4 M6}
 set pins(corner_keepout)      3.0
 set pins(side_pitch)          0.144
 set pins(notch_pin_length)    0.084
+set pins(notch_gap)           0.080
 set pins(south_notch)         {u_partition_2 u_partition_3}
 set pins(west_notch)          {u_partition_1 u_partition_0}
 set pins(axi)                 {s_axi_*}
@@ -103,6 +104,8 @@ set place(seed)               1
 # -----------------------------------------------------------------------------
 set repair(slew_margin)       10
 set repair(cap_margin)        10
+# Slew margin of the repair on the global routes
+set repair(route_slew_margin) 10
 set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
@@ -134,12 +137,14 @@ set cts(delay_trial)          4
 # Routing
 # -----------------------------------------------------------------------------
 set route(adjustment)         0.10
-# Global routing overflows at the partitions' pins and in the south port
-# strip (run route-2), and detailed routing does not converge there, so the
-# top routes on with the overflow and stops after three passes; both are
-# listed misses.
+# Run route-2 overflowed by about 28,800 tracks at the partitions' pins and
+# at the ends of the south port strip; with the partition's pins open at its
+# edge, the side margins closed and the notch pins off the notch edge, the
+# overflow fell to 417 and the detailed router went from 6,320 to 2,370
+# violations in three passes, of which the notch pins made most. The router
+# now runs to its end, and the routed layout is repaired.
 set route(allow_congestion)   1
-set route(end_iteration)      3
+set route(end_iteration)      0
 set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(rc_rules)           $platform/rcx_patterns.rules
