@@ -4,8 +4,12 @@
 # =============================================================================
 
 # Setup and hold repair on extracted wires, with detailed routing after each
-# round; rounds that lose are taken back. A layout whose routing stopped with
-# violations is not repaired, since each round would route it again.
+# round; rounds that lose are taken back. Slew and capacitance are repaired
+# on the routes too, the nets under case analysis among them: on the layout
+# of the first run after signoff-1, the scan enable still reached two clock
+# gates' test enables at 0.349 ns against 0.32 ns. A layout whose routing
+# stopped with violations is not repaired, since each round would route it
+# again.
 if {$::route(end_iteration) == 0} {
   set_effort high
   # Port buffers stay where the level's settings ask for it (see repair_place.tcl).
@@ -14,6 +18,8 @@ if {$::route(end_iteration) == 0} {
   }
   repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
                        -extract_args [list -ext_model_file $::route(rc_rules)] \
+                       -design_args [list -slew_margin $::repair(slew_margin) -cap_margin $::repair(cap_margin) \
+                                          -case_ports] \
                        -route_args [list -bottom_routing_layer $::design(min_layer) \
                                          -top_routing_layer $::design(max_layer)]
 }
