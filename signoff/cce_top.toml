@@ -7,6 +7,9 @@ include        = "signoff/cce_top.limits.toml"
 name           = "cce_top-$variant"
 design         = "designs/cce_top.json"
 related_clocks = [["clk", "axi_clk"]]
+# The top's GDS holds four routed partitions: every tool's time-out is taken
+# four times.
+patience       = 4
 
 [vars]
 variant = "base"
