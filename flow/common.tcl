@@ -197,12 +197,25 @@ proc open_stage {name} {
   read_constraints
 }
 
+# Whether the detailed router left the layout clean: its report lists each
+# violation that it left.
+proc route_clean {} {
+  set report [file join $::reports route_drc.rpt]
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set text [open $report]
+  set clean [expr {![regexp {violation type} [read $text]]}]
+  close $text
+  return $clean
+}
+
 # The layout is extracted once, and the SPEF read back for every loaded
 # corner, since the extraction annotates only the first. A layout whose
 # routing stopped with violations is extracted despite its shorts.
 proc extract_layout {spef} {
   extract_parasitics -ext_model_file $::route(rc_rules) \
-                     {*}[expr {$::route(end_iteration) > 0 ? "-allow_connection_faults" : ""}]
+                     {*}[expr {[route_clean] ? "" : "-allow_connection_faults"}]
   write_spef $spef
   read_spef $spef
 }
