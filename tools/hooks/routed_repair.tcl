@@ -10,7 +10,7 @@
 # gates' test enables at 0.349 ns against 0.32 ns. A layout whose routing
 # stopped with violations is not repaired, since each round would route it
 # again.
-if {$::route(end_iteration) == 0} {
+if {[route_clean]} {
   set_effort high
   # Port buffers stay where the level's settings ask for it (see repair_place.tcl).
   if {$::repair(keep_port_buffers)} {
