@@ -486,9 +486,11 @@ if {$level eq "cce_top"} {
       continue
     }
     lassign $box x0 y0 x1 y1 layer
+    # Notch pins stand pins(notch_gap) inside the notch edge.
+    set gap  [expr {[info exists pins(notch_gap)] ? $pins(notch_gap) : 0.0}]
     set edge [expr {$y0 <= 0.001 ? "south" : $x0 <= 0.001 ? "west" \
-                  : (abs($y1 - $notch_y) < 0.001 && $x0 >= $notch_x) ? "notch_south" \
-                  : (abs($x1 - $notch_x) < 0.001 && $y0 >= $notch_y) ? "notch_west" : "other"}]
+                  : (abs($y1 + $gap - $notch_y) < 0.001 && $x0 >= $notch_x) ? "notch_south" \
+                  : (abs($x1 + $gap - $notch_x) < 0.001 && $y0 >= $notch_y) ? "notch_west" : "other"}]
     dict incr counts "$edge $layer"
     set x [expr {($x0 + $x1) / 2}]
     set owner ""
