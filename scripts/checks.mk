@@ -31,7 +31,8 @@ vt-share:
 # Clock trees
 # -----------------------------------------------------------------------------
 # Latency and skew are judged at every corner listed, and the clock pin slew
-# at TT, so the list must hold TT.
+# at TT, so the list must hold TT. The finished layout is judged on its
+# extracted parasitics, earlier stages on estimates from the placement.
 clock-report:
 	$(if $(filter TT,$(CLOCK_CORNERS)),,$(error CLOCK_CORNERS must include TT))
 	mkdir -p $(CHECKS_DIR)/$(LEVEL)
@@ -39,6 +40,7 @@ clock-report:
 	for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECKS_DIR)/$(LEVEL)/clock_tree_$$corner.log; \
 	    LEVEL=$(LEVEL) BUILD_DIR=$(CHECK_SOURCE) STAGE=$(CLOCK_STAGE) CORNER=$$corner \
+	        $(if $(filter 11_finish,$(CLOCK_STAGE)),SPEF=$(CHECK_SOURCE)/final.spef) \
 	        $(PNR) $(PNR_FLAGS) scripts/report_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    $(CHECK_REPORT) $$log; \
 	done; \

@@ -4,14 +4,21 @@
 # =============================================================================
 
 # Run from the project root with LEVEL=cce_partition, STAGE (a saved stage,
-# default 6_repair) and RESERVE_PS (the required reserve, default 250).
+# default 6_repair), RESERVE_PS (the required reserve, default 250) and SPEF
+# (optional, the extracted parasitics of a routed stage).
 source flow/common.tcl
 
 set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_repair"}]
 set reserve [expr {[info exists ::env(RESERVE_PS)] ? $::env(RESERVE_PS) : 250.0}]
 
 open_stage $stage
-estimate_parasitics -placement
+# The routed layout is judged on its extracted parasitics (SPEF), a placement
+# on estimates.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Registers of the C4 stage and their centre copies
