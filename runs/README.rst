@@ -49,6 +49,13 @@ bench-3    7495368   both           RTL bench     n/a       n/a         --    --
                                                                                                  latency 11 cycles
 signoff-1  7495368   cce_partition  sign-off      -12.8     -0.015      pass  --        0        fails: electrical, slack,
                                                                                                  gatesim, mutants
+route-3    e439e41   cce_partition  clock tree    -19.5     -0.77       1.2   --        --       10,983 hold buffers
+route-3    e439e41   cce_partition  global route  -41.2     -1.06       2.1   6         --
+route-3    e439e41   cce_partition  routed        -21.0     -0.45       2.5   --        0        32,662, 63%, 116,318 cells
+route-3    e439e41   cce_top        placement     0.0       0           --    --        --       13,577 own cells
+route-3    e439e41   cce_top        clock tree    -24.8     -45.8       -22.9 --        --       6,938 hold buffers
+route-3    e439e41   cce_top        global route  -60.0     -114.6      -23.3 464       --       2,514 more hold buffers
+route-3    e439e41   cce_top        routed        -83.1     -11.6       -27.1 --        455      228,564 um2 with partitions
 =========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
 
 2 Records
@@ -267,10 +274,100 @@ one cycle: such a start state shows the synchronized reset as released
 before the synchronizers clear, so the assertion is armed with unknown
 request registers. The runs from seeds 1 and 3 passed.
 
-2.11 Not run
+2.11 route-3: partition after signoff-1
+----------------------------------------
+
+The RTL change after the freeze is commit 0ce936c: the index's bank access
+assertion is armed only once a clock edge has seen reset, with signoff-1's
+gate-level failures as its reason; the synthesized logic is unchanged
+(116,318 cells). The flow changes answer signoff-1's electrical misses: the
+partition keeps a buffer at every port through every repair
+(``repair(keep_port_buffers)``), and repair on the global routes also
+buffers the nets under case analysis, with a slew margin of 25%
+(``repair(route_slew_margin)``), since a first rebuild still left two clock
+gates' test enables at 0.349 ns against 0.32 ns at sign-off's extraction.
+The LEF is now written with its layers closed except within 3 um of the
+edge, so that the top reaches the pins. Lines of the final report::
+
+    worst setup slack -21.0 ps, total -450 ps
+    worst hold slack 2.5 ps, total 0 ps
+    u_restore_egress.u_data_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)  ...  -21.0 (VIOLATED)
+
+Global routing left 6 tracks of overflow; the detailed router ended with 0
+violations and 0 unrouted nets. The clock report on the extracted layout
+(``make clock-report CLOCK_STAGE=11_finish``) gives 431.6 to 456.1 ps at SS,
+24.5 ps of skew over registers (25.4 ps with the SRAMs) and 40.4 ps of clock
+pin slew at TT; the SLVT share is 0.03%, the reserve into C4 272.2 ps. The
+final netlist is equivalent to the RTL and the scan shift check passes.
+
+2.12 route-3: top
+-----------------
+
+Three faults of the top's layout were found in run route-2 and in two
+repeats of it on the route-3 partition (not listed in the table), from the
+router's report and pictures of the die's corners:
+
+* The partition's LEF closed every layer over the whole block, so the top's
+  router met the pins behind obstructions. Written with ``-edge_detail 3``,
+  global overflow fell from 28,820 to 14,060 and 16,892 tracks in the two
+  repeats.
+* The port buffers of the strip's ends were legalized into the 4 um side
+  margins beside the outer partitions, and the routes between them and the
+  strip held 24,000 of the 36,313 violations left after three passes. The
+  side margins now lose their rows, as the channels do.
+* The router takes the notch of the L-shaped die as an obstruction: every
+  notch pin touching the edge was a short, and at 0.048 um inside it each
+  still broke the wide-metal spacing of 0.072 um (4,440 violations). The
+  notch pins now stand 0.08 um inside the edge.
+
+With these, global routing overflowed by 464 tracks and the detailed router
+ran to its end: 6,320 violations after the first pass, 455 when the count
+stopped falling (348 of them metal spacing on M5 between the top's wires
+and the partitions' south pins). Hold repair added 6,938 buffers at the
+tree and 2,514 on the routes, against 7,393 and more in route-2; no routed
+repair runs on a layout with router violations. Lines of the final report::
+
+    worst setup slack -83.1 ps, total -11630 ps
+    worst hold slack -27.1 ps, total -16123 ps
+    u_config_bridge.access_addr_core[13]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1365.70 1448.79  -83.10 (VIOLATED)
+    u_partition_3/net_restore_ready (cce_partition)  503.76  476.69  -27.07 (VIOLATED)
+
+The setup misses are the configuration bridge's crossing from axi_clk into
+clk: the axi_clk root is delayed to the clk registers' mean latency as the
+placement estimates give it (875 ps at SS), but the routed clk registers
+lie at 797.7 to 839.8 ps (mean 827.4 ps), and hold buffers behind the
+bridge's multiplexers add about 280 ps to these paths. The clock report on
+the extracted top fails its own skew limit: 86.2 ps at SS and 68.7 ps at TT
+over registers, SRAMs and the partitions' insertion (limit 60 ps), with
+42.1 ps among the top's registers at SS. The hold misses are the network
+inputs into the partitions, whose window between setup at SS and hold at
+FF is too narrow for hold buffers: in a repeat's tree the top's registers
+and the partitions' registers were balanced at SS, but at FF the
+partitions' registers came about 40 ps after the top's. The final netlist is equivalent to the RTL, the scan shift
+check passes and the floorplan check passes 62 of 62 items.
+
+2.13 route-3: flat timing
+-------------------------
+
+``make flat-timing FLAT_VIEWS=final`` on the route-3 layouts:
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      -83.1        10.2
+func    FF      110.3        -11.5
+shift   SS      800.1        10.2
+shift   FF      906.0        -11.5
+======  ======  ===========  ==========
+
+Lines of the reports::
+
+    u_config_bridge.access_addr_core[13]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1365.70 1448.79  -83.10 (VIOLATED)
+    u_partition_3/u_restore_egress.net_restore_last$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  575.07  563.61  -11.46 (VIOLATED)
+
+2.14 Not run
 ------------
 
-The whole sign-off run of the top has not run on the route-2 layout. The
-LANES = 4 build fails its credits run and gives 3.42 restore sectors per
+The LANES = 4 build fails its credits run and gives 3.42 restore sectors per
 cycle in the workload run; both are listed misses of a build that is not the
 one laid out.

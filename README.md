@@ -10,31 +10,33 @@ again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 port. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, and the review table doc/design_review.rst.
 
-![Routed partition (run route-2)](runs/cce_partition_routed.png)
+![Routed partition (run route-3)](runs/cce_partition_routed.png)
 
 ## Targets and results
 
 The design is **not signed off**. Both levels are routed to GDS at full size;
 the partition is routed clean, the top is not (see Open). The RTL is frozen at
-commit 7495368. Figures name their run in runs/README.rst; routed timing is
+commit 7495368; the one change since, commit 0ce936c, touches a simulation
+assertion only. Figures name their run in runs/README.rst; routed timing is
 the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | -24.6 ps setup routed (3 endpoints), hold +9.6 ps at FF | route-2 |
-| Core clock at SS, top | 666.7 ps | -139.1 ps setup, -7.9 ps hold routed; flat -164.0 ps setup, -8.6 ps hold | route-2 |
-| Placed slack, both levels | no worse than -33 ps | partition -2.0 ps, top 0.0 ps | place-5 |
+| Core clock at SS, partition | 666.7 ps | -21.0 ps setup routed (25 endpoints), hold +2.5 ps at FF | route-3 |
+| Core clock at SS, top | 666.7 ps | -83.1 ps setup, -27.1 ps hold routed; flat -83.1 ps setup, -11.5 ps hold | route-3 |
+| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top 0.0 ps | route-3 |
 | Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
 | Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
 | Restore latency | at most 11 cycles | 11 | bench-3 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
-| Partition utilization | 63% | 63% routed | route-2 |
-| SLVT share | at most 28% | 0.05% (partition), 0.0% (top) routed | route-2 |
-| Reserve into C4 size and mode registers | 250 ps | 260.6 ps routed, 272.8 ps placed | place-5, route-2 |
-| Clock skew, partition | balanced, slew within 60 ps at TT | 12.9 ps over registers, 21.7 ps with SRAMs, 29.4 ps slew | route-2 |
-| Router violations | none | partition 0, top 119,544 | route-2 |
+| Partition utilization | 63% | 63% routed | route-3 |
+| SLVT share | at most 28% | 0.03% (partition), 0.0% (top) routed | route-3 |
+| Reserve into C4 size and mode registers | 250 ps | 272.2 ps routed (extracted) | route-3 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | 24.5 ps over registers, 25.4 ps with SRAMs at SS, 40.4 ps slew at TT (extracted) | route-3 |
+| Clock skew, top | balanced to the partitions' insertion | 86.2 ps at SS, 68.7 ps at TT with the partitions' insertion (own limit 60 ps, a listed miss) | route-3 |
+| Router violations | none | partition 0, top 455 (global overflow 464) | route-3 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
-| Equivalence of final netlists | proved | both levels equivalent | route-2 |
+| Equivalence of final netlists | proved | both levels equivalent | route-3 |
 | Whole sign-off run | SIGNOFF PASS | partition fails on electrical, slack, gate-level runs and mutants (all listed); top not run | signoff-1 |
 
 ## Test
