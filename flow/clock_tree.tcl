@@ -128,25 +128,7 @@ estimate_parasitics -placement
 # the top, whose tree waits for the partitions' insertion delay) gets a chain
 # of delay cells at its root, so that its registers are clocked with the other
 # clock's registers.
-proc mean_register_latency {clock} {
-  set values {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} continue
-    set value [get_property $pin arrival_max_rise]
-    if {[string is double -strict $value] && abs($value) < 1e20} {
-      lappend values $value
-    }
-  }
-  if {![llength $values]} {
-    error "clock tree: no register arrival on clock $clock"
-  }
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / [llength $values]}]
-}
-
+# mean_register_latency stands in common.tcl.
 proc delay_root {port count} {
   set block  [ord::get_db_block]
   set net    [[$block findBTerm $port] getNet]

@@ -236,3 +236,28 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
   puts [format "stage %s: %d s" $name [expr {[clock seconds] - $::started}]]
 }
+
+# -----------------------------------------------------------------------------
+# Clock latency
+# -----------------------------------------------------------------------------
+# Mean latency of a clock's registers, macros left out: the latest arrival
+# over the loaded corners, on the loaded parasitics.
+proc mean_register_latency {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    error "no register arrival on clock $clock"
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+

@@ -132,6 +132,9 @@ set cts(hold_margin)          6
 set cts(follow)               {axi_clk clk}
 set cts(delay_cell)           BUFx4_ASAP7_75t_L
 set cts(delay_trial)          4
+# On the routed layout the delay cells change flavour within one footprint to
+# bring the follower's registers to the leader's (routed_repair.tcl).
+set cts(follow_flavours)      {faster BUFx4_ASAP7_75t_SL slower BUFx4_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
 # Routing
