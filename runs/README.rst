@@ -56,6 +56,7 @@ route-3    e439e41   cce_top        placement     0.0       0           --    --
 route-3    e439e41   cce_top        clock tree    -24.8     -45.8       -22.9 --        --       6,938 hold buffers
 route-3    e439e41   cce_top        global route  -60.0     -114.6      -23.3 464       --       2,514 more hold buffers
 route-3    e439e41   cce_top        routed        -83.1     -11.6       -27.1 --        455      228,564 um2 with partitions
+route-4    75475f8   cce_top        routed ECO    -38.8     -11.0       -27.1 --        455      11 axi_clk delay cells to SLVT
 =========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
 
 2 Records
@@ -346,26 +347,52 @@ and the partitions' registers were balanced at SS, but at FF the
 partitions' registers came about 40 ps after the top's. The final netlist is equivalent to the RTL, the scan shift
 check passes and the floorplan check passes 62 of 62 items.
 
-2.13 route-3: flat timing
+2.13 route-4: the axi_clk root on the routed top
+------------------------------------------------
+
+The routed-repair stage now trims the delay chain at the axi_clk root on the
+extracted layout, by changing chain cells to the faster flavour of the same
+footprint, which needs no new routing (commit 75475f8). On the route-3 top
+11 of the 29 cells became SLVT; the axi_clk registers' mean went from 914.4
+to 870.1 ps against clk's 868.8 ps (late derates on), and the worst setup
+slack from -83.1 to -38.8 ps::
+
+    axi_clk follows clk: 914.4 ps to 870.1 ps against 868.8 ps, 11 of 29 delay cells made faster (BUFx4_ASAP7_75t_SL)
+    u_config_bridge.access_addr_core[13]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1365.70 1404.51  -38.81 (VIOLATED)
+    mf_wr_data[1046] (output)            1233.07 1270.92  -37.85 (VIOLATED)
+
+The clock report on the extracted top gives the clk registers 797.7 to
+839.8 ps (mean 827.4 ps) and the axi_clk registers 826.7 to 829.4 ps at SS.
+The SLVT share is 0.02%. The final netlist is equivalent to the RTL, the
+scan shift check and the routed check pass (with the listed misses).
+
+2.14 route-4: flat timing
 -------------------------
 
-``make flat-timing FLAT_VIEWS=final`` on the route-3 layouts:
+``make flat-timing FLAT_VIEWS=final`` on the route-3 partition and the
+route-4 top:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      -83.1        10.2
+func    SS      -64.1        10.2
 func    FF      110.3        -11.5
 shift   SS      800.1        10.2
 shift   FF      906.0        -11.5
 ======  ======  ===========  ==========
 
-Lines of the reports::
+On route-3 the func SS figure was -83.1 ps, on the bridge's crossing. Lines
+of the reports::
 
-    u_config_bridge.access_addr_core[13]$_DFF_P_/D (SDFHx4_ASAP7_75t_L) 1365.70 1448.79  -83.10 (VIOLATED)
+    u_partition_3/u_save_ingress.pin_data_q[475]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1433.92 1498.00  -64.08 (VIOLATED)
     u_partition_3/u_restore_egress.net_restore_last$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  575.07  563.61  -11.46 (VIOLATED)
 
-2.14 Not run
+Flat timing reads the partitions' registers behind the network inputs
+worse than the top's own timing on the partition's view does. A likely
+cause, not checked path by path, is that flat timing also derates the
+partitions' own 400 ps trees, which the view's arcs carry underated.
+
+2.15 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per

@@ -23,14 +23,14 @@ the flow's own extraction.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 666.7 ps | -21.0 ps setup routed (25 endpoints), hold +2.5 ps at FF | route-3 |
-| Core clock at SS, top | 666.7 ps | -83.1 ps setup, -27.1 ps hold routed; flat -83.1 ps setup, -11.5 ps hold | route-3 |
+| Core clock at SS, top | 666.7 ps | -38.8 ps setup, -27.1 ps hold routed; flat -64.1 ps setup, -11.5 ps hold | route-4 |
 | Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top 0.0 ps | route-3 |
 | Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
 | Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
 | Restore latency | at most 11 cycles | 11 | bench-3 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
 | Partition utilization | 63% | 63% routed | route-3 |
-| SLVT share | at most 28% | 0.03% (partition), 0.0% (top) routed | route-3 |
+| SLVT share | at most 28% | 0.03% (partition), 0.02% (top) routed | route-3, route-4 |
 | Reserve into C4 size and mode registers | 250 ps | 272.2 ps routed (extracted) | route-3 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 24.5 ps over registers, 25.4 ps with SRAMs at SS, 40.4 ps slew at TT (extracted) | route-3 |
 | Clock skew, top | balanced to the partitions' insertion | 86.2 ps at SS, 68.7 ps at TT with the partitions' insertion (own limit 60 ps, a listed miss) | route-3 |
