@@ -18,46 +18,48 @@ estimate. Routed figures are the flow's own extraction, not the sign-off
 command's. Hold, overflow and DRC are not reached before routing. The RTL is
 frozen at commit 7495368, on which route-2 and signoff-1 ran.
 
-=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
-Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold  Overflow  DRC      Area (um2), cells
-=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
-synth-1    20b4029   cce_partition  synthesis     -78       n/a         --    --        --       34,396, 173,040 (LANES 4)
-synth-1    20b4029   cce_partition  synthesis     -23       n/a         --    --        --       27,762, 117,080 (LANES 2)
-place-1    20b4029   cce_partition  placement     -64.8     -41.7       --    --        --       40,284 (LANES 4)
-place-1    20b4029   cce_top        placement     -438      -89         --    --        --       on the LANES 4 views
-place-2    e69cbbd   cce_partition  placement     -30.6     -0.97       --    --        --       31,627, 121,968 cells
-place-2    e69cbbd   cce_top        placement     -342.6    -26.6       --    --        --       7,422 own cells
-place-3    9758330   cce_partition  placement     -49.6     -2.27       --    --        --       31,642, 120,490 cells
-place-3    9758330   cce_top        placement     -154.4    -36.8       --    --        --       own cells
-bench-2    9758330   both           RTL bench     n/a       n/a         --    --        --       save 2.00, restore 2.00,
-                                                                                                 latency 10 cycles
-place-4    9d981b6   cce_partition  placement     -9.6      -0.08       --    --        --       reserve 146.4 ps
-place-4    9d981b6   cce_top        placement     -98.0     -2.6        --    --        --       13,557 own cells
-place-5    5e00923   cce_partition  placement     -2.0      -0.002      --    --        --       reserve 272.8 ps
-place-5    5e00923   cce_top        placement     0.0       0           --    --        --       13,594 own cells
-cts-1      5e00923   cce_partition  clock tree    -42.5     -24.8       3.7   --        --       13,356 hold buffers
-route-1    5e00923   cce_partition  global route  -66.9     -44.4       5.9   0         --       62% utilization
-route-1    5e00923   cce_partition  detailed      --        --          --    --        0        routed in 1 minute
-route-2    7495368   cce_partition  clock tree    -16.4     -0.06       1.5   --        --       11,494 hold buffers
-route-2    7495368   cce_partition  global route  -41.1     -0.16       4.9   0         --
-route-2    7495368   cce_partition  routed        -24.6     -0.04       9.6   0         0        32,873, 63%, 116,318 cells
-route-2    7495368   cce_top        placement     0.0       0           --    --        --       13,602 own cells
-route-2    7495368   cce_top        clock tree    -93.8     -99.1       0.8   --        --       axi_clk delayed 816 ps
-route-2    7495368   cce_top        global route  -175.6    -236.4      0.8   28,820    --       routed on with overflow
-route-2    7495368   cce_top        routed        -139.1    -107.9      -7.9  --        119,544  228,382 um2 with partitions
-bench-3    7495368   both           RTL bench     n/a       n/a         --    --        --       save 2.00, restore 2.00,
-                                                                                                 latency 11 cycles
-signoff-1  7495368   cce_partition  sign-off      -12.8     -0.015      pass  --        0        fails: electrical, slack,
-                                                                                                 gatesim, mutants
-route-3    e439e41   cce_partition  clock tree    -19.5     -0.77       1.2   --        --       10,983 hold buffers
-route-3    e439e41   cce_partition  global route  -41.2     -1.06       2.1   6         --
-route-3    e439e41   cce_partition  routed        -21.0     -0.45       2.5   --        0        32,662, 63%, 116,318 cells
-route-3    e439e41   cce_top        placement     0.0       0           --    --        --       13,577 own cells
-route-3    e439e41   cce_top        clock tree    -24.8     -45.8       -22.9 --        --       6,938 hold buffers
-route-3    e439e41   cce_top        global route  -60.0     -114.6      -23.3 464       --       2,514 more hold buffers
-route-3    e439e41   cce_top        routed        -83.1     -11.6       -27.1 --        455      228,564 um2 with partitions
-route-4    75475f8   cce_top        routed ECO    -38.8     -11.0       -27.1 --        455      11 axi_clk delay cells to SLVT
-=========  ========  =============  ============  ========  ==========  ====  ========  =======  =========================
+=========  ========  =============  ============  ========  ==========  ======  ========  =======  ==============================
+Run        Commit    Level          Stage         WNS (ps)  TNS (ns)    Hold    Overflow  DRC      Area (um2), cells
+=========  ========  =============  ============  ========  ==========  ======  ========  =======  ==============================
+synth-1    20b4029   cce_partition  synthesis     -78       n/a         --      --        --       34,396, 173,040 (LANES 4)
+synth-1    20b4029   cce_partition  synthesis     -23       n/a         --      --        --       27,762, 117,080 (LANES 2)
+place-1    20b4029   cce_partition  placement     -64.8     -41.7       --      --        --       40,284 (LANES 4)
+place-1    20b4029   cce_top        placement     -438      -89         --      --        --       on the LANES 4 views
+place-2    e69cbbd   cce_partition  placement     -30.6     -0.97       --      --        --       31,627, 121,968 cells
+place-2    e69cbbd   cce_top        placement     -342.6    -26.6       --      --        --       7,422 own cells
+place-3    9758330   cce_partition  placement     -49.6     -2.27       --      --        --       31,642, 120,490 cells
+place-3    9758330   cce_top        placement     -154.4    -36.8       --      --        --       own cells
+bench-2    9758330   both           RTL bench     n/a       n/a         --      --        --       save 2.00, restore 2.00,
+                                                                                                   latency 10 cycles
+place-4    9d981b6   cce_partition  placement     -9.6      -0.08       --      --        --       reserve 146.4 ps
+place-4    9d981b6   cce_top        placement     -98.0     -2.6        --      --        --       13,557 own cells
+place-5    5e00923   cce_partition  placement     -2.0      -0.002      --      --        --       reserve 272.8 ps
+place-5    5e00923   cce_top        placement     0.0       0           --      --        --       13,594 own cells
+cts-1      5e00923   cce_partition  clock tree    -42.5     -24.8       3.7     --        --       13,356 hold buffers
+route-1    5e00923   cce_partition  global route  -66.9     -44.4       5.9     0         --       62% utilization
+route-1    5e00923   cce_partition  detailed      --        --          --      --        0        routed in 1 minute
+route-2    7495368   cce_partition  clock tree    -16.4     -0.06       1.5     --        --       11,494 hold buffers
+route-2    7495368   cce_partition  global route  -41.1     -0.16       4.9     0         --
+route-2    7495368   cce_partition  routed        -24.6     -0.04       9.6     0         0        32,873, 63%, 116,318 cells
+route-2    7495368   cce_top        placement     0.0       0           --      --        --       13,602 own cells
+route-2    7495368   cce_top        clock tree    -93.8     -99.1       0.8     --        --       axi_clk delayed 816 ps
+route-2    7495368   cce_top        global route  -175.6    -236.4      0.8     28,820    --       routed on with overflow
+route-2    7495368   cce_top        routed        -139.1    -107.9      -7.9    --        119,544  228,382 um2 with partitions
+bench-3    7495368   both           RTL bench     n/a       n/a         --      --        --       save 2.00, restore 2.00,
+                                                                                                   latency 11 cycles
+signoff-1  7495368   cce_partition  sign-off      -12.8     -0.015      pass    --        0        fails: electrical, slack,
+                                                                                                   gatesim, mutants
+route-3    e439e41   cce_partition  clock tree    -19.5     -0.77       1.2     --        --       10,983 hold buffers
+route-3    e439e41   cce_partition  global route  -41.2     -1.06       2.1     6         --
+route-3    e439e41   cce_partition  routed        -21.0     -0.45       2.5     --        0        32,662, 63%, 116,318 cells
+route-3    e439e41   cce_top        placement     0.0       0           --      --        --       13,577 own cells
+route-3    e439e41   cce_top        clock tree    -24.8     -45.8       -22.9   --        --       6,938 hold buffers
+route-3    e439e41   cce_top        global route  -60.0     -114.6      -23.3   464       --       2,514 more hold buffers
+route-3    e439e41   cce_top        routed        -83.1     -11.6       -27.1   --        455      228,564 um2 with partitions
+route-4    75475f8   cce_top        routed ECO    -38.8     -11.0       -27.1   --        455      11 axi_clk delay cells to SLVT
+signoff-2  e439e41   cce_partition  sign-off      -17.2     -0.34       2.3     --        0        fails: slack, electrical,
+                                                                                                   mutants; audit timed out
+=========  ========  =============  ============  ========  ==========  ======  ========  =======  ==============================
 
 2 Records
 =========
@@ -392,7 +394,42 @@ worse than the top's own timing on the partition's view does. A likely
 cause, not checked path by path, is that flat timing also derates the
 partitions' own 400 ps trees, which the view's arcs carry underated.
 
-2.15 Not run
+2.15 signoff-2: whole sign-off of the partition
+-----------------------------------------------
+
+``signoff run signoff/cce_partition.toml -j 3 --record`` ran on the route-3
+partition for 2 hours 49 minutes and ended in SIGNOFF FAIL. It passed lock,
+size, design, structure, crossings, placement, equivalence, LVS, grid, the
+bench, rtl, macros, parasitics, corners, coverage, power, IR drop, routing
+and DRC. The gate-level runs now pass from every start state; their only
+failing item was the pending row that asked for its own removal. The other
+results are below.
+
+===========  ======================================================================
+Check        Lines of the report
+===========  ======================================================================
+slack        setup/func/SS: -0.017211 ns, idx_rd_resp_valid to
+             u_index_port.restore_rec_record[7]; 40 of 48897 endpoints miss
+electrical   slew/func/SS: 3 pins over; worst u_restore_gate.u_icg/SE 0.3675 ns
+             (at most 0.32), the same in shift
+mutants      all: 83.333 % (at least 85), 25 of 30 caught
+audit        clocks, sdc, constrained, exceptions: error run: openroad had not
+             finished after 60 minutes (func/SS, then shift/SS)
+===========  ======================================================================
+
+Port buffers, which signoff-1 failed, now pass. The slew misses are the two
+top clock gates' test enables. Their driver, a gate that functional mode
+holds constant behind scan_en and test_mode, stands 200 um away, and repair
+leaves such nets alone. A trial of repair on the global routes with the case
+analysis lifted brought that slew from 207 to 121 ps at the flow's own
+extraction, but moved the top's routed figures to -63.4 ps setup and 630
+router violations, so it is not in the flow yet. The five surviving mutants
+are the buffer's follow write, the packer's urgent and row-count logic, its
+record offset advance and the unpacker's queue write. The figures of the run
+are in ``runs/signoff.csv``, which ``--record`` wrote. The partition's
+configuration now sets ``patience = 3`` for the audit.
+
+2.16 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per

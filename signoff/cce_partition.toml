@@ -5,6 +5,9 @@
 
 include = "signoff/cce_partition.limits.toml"
 name    = "cce_partition-$variant"
+# The constraint audit of 147,000 cells outlasted its 60-minute time-out in
+# run signoff-2: every tool's time-out is taken three times.
+patience = 3
 design  = "designs/cce_partition.json"
 
 [vars]

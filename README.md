@@ -37,7 +37,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 455 (global overflow 464) | route-3 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-3 |
-| Whole sign-off run | SIGNOFF PASS | partition fails on electrical, slack, gate-level runs and mutants (all listed); top not run | signoff-1 |
+| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: running at the time of writing | signoff-2 |
 
 ## Test
 
@@ -60,15 +60,18 @@ kit is taken from the flow's platform folder.
 
 ## Open
 
-Misses stand in signoff/pending. The top's routes do not converge: global
-routing overflows at the partitions' pins and in the south port strip, where
-hold repair puts thousands of buffers on the network inputs, and the detailed
-router stops after three passes with 119,544 violations. The top's port
-paths lose about 90 ps to the derates on 880 ps of clock insertion. The next
-work is the pin access of the partition's abstract, a shorter top tree and
-the hold budget of the network inputs. The partition's whole sign-off run
-fails on a branch of the scan enable tree, on port buffers that repair took
-out, on one setup path of 12.8 ps, on netlist runs from two start states and
-on mutants (83.3% on the bench before its last two checks); the top's whole
-sign-off run has not run. The save and restore goals of 4.0
-sectors per cycle misstate the requirements, which accept 2 lanes.
+Misses stand in signoff/pending. The partition's whole sign-off run on
+route-3 (signoff-2) passes 19 checks, among them DRC, LVS, IR drop and the
+gate-level runs. It misses setup by 17.2 ps on input ports into the pin
+registers and the restore port's clock gate enable, and slew at the test
+enables of two clock gates (0.3675 ns against 0.32 ns), whose driver is held
+constant in functional mode and so left alone by repair. Its bench catches
+25 of 30 mutants, and its constraint audit did not finish within the
+time-out, so clocks, sdc, constrained and exceptions reported no items. At
+the top, global routing overflows by 464 tracks and the detailed router stops
+at 455 violations, most of them at the partitions' south pins. The top misses
+setup by 38.8 ps on the configuration bridge's crossing and hold by 27.1 ps
+at FF on the network inputs, whose window between SS and FF is too narrow for
+hold buffers, and its extracted clock tree has 86.2 ps of skew at SS. The
+save and restore goals of 4.0 sectors per cycle misstate the requirements,
+which accept 2 lanes.
