@@ -317,11 +317,24 @@ module cce_buffer
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A netlist run from a random or all-ones start state can show the reset as
+  // released before any clock edge has cleared the registers, so the checks
+  // are armed only once a clock edge has seen reset.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(ring_write && ring_read));
       assert (!(fill_write && ring_full));
     end
   end
+`endif
 
 endmodule

@@ -158,12 +158,25 @@ module cce_fabric_write
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A netlist run from a random or all-ones start state can show the reset as
+  // released before any clock edge has cleared the registers, so the checks
+  // are armed only once a clock edge has seen reset.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(drain_valid && high_pending));
       assert (!(drain_commit && !drain_credit_ok));
       assert (!(credit_q && credits_in_hand == 5'(WRITE_CREDITS)));
     end
   end
+`endif
 
 endmodule

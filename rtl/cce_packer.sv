@@ -445,11 +445,24 @@ module cce_packer
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A netlist run from a random or all-ones start state can show the reset as
+  // released before any clock edge has cleared the registers, so the checks
+  // are armed only once a clock edge has seen reset.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(take && !row_valid_q));
       assert (!(window_write && full_rows_q == 2'd3));
     end
   end
+`endif
 
 endmodule

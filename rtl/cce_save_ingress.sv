@@ -254,12 +254,25 @@ module cce_save_ingress
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A netlist run from a random or all-ones start state can show the reset as
+  // released before any clock edge has cleared the registers, so the checks
+  // are armed only once a clock edge has seen reset.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (head_select_q == {GROUP_WORDS{skid_valid_q}});
       assert (!(skid_fill && skid_valid_q && !skid_pop));
       assert (group_half_words == {LANES*WORDS{group_half}});
     end
   end
+`endif
 
 endmodule

@@ -492,11 +492,24 @@ module cce_unpacker
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // A netlist run from a random or all-ones start state can show the reset as
+  // released before any clock edge has cleared the registers, so the checks
+  // are armed only once a clock edge has seen reset.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !restore_start) begin
+    if (reset_seen && rst_n && !restore_start) begin
       assert (!(restore_rec_valid && !dequeue && (queue_count == 3'(QUEUE_DEPTH))));
       assert (!(restore_rec_valid && (in_flight == '0)));
     end
   end
+`endif
 
 endmodule
