@@ -1721,6 +1721,152 @@ module cce_tb;
     wait_credits(k, FULL_CREDITS, 400);
   endtask
 
+  // Partial backlog: the write credits stay out long enough to put rows in
+  // the ring but not to fill it, then come back at once. The stream is a
+  // little below RAW size, so that rows end at no fixed phase of the groups
+  // and the drain's ring reads meet the writes of younger rows at every
+  // phase. Rows go to the ring whenever the window would otherwise overflow,
+  // so the save keeps full rate throughout. Once the drain is under way again
+  // it sends a line in every cycle while rows wait and credits are in hand.
+  localparam int PARTIAL_GROUPS      = 200;
+  localparam int PARTIAL_CREDIT_WAIT = 100;
+  localparam int PARTIAL_RESTART     = 32;
+  localparam int PARTIAL_BACKLOG     = 12;
+  localparam int PARTIAL_CREDIT_AGE  = 12;
+
+  task automatic partial_backlog_on(int k, int credit_wait);
+    group_t    groups[$];
+    bit [33:0] base;
+    ref_stream stream;
+    bit        saving;
+    int        full_rate_gap;
+    int        restart_lines;
+    int        credit_age;
+    int        rows_in;
+    int        backlog;
+    int        idle_cycles;
+    longint    gap;
+    longint    longest_gap;
+
+    set_fast(k);
+    hub[k].set_timing(credit_wait, credit_wait, 1, 2, 0, 2);
+    groups = near_raw_groups(PARTIAL_GROUPS);
+    base = random_base();
+    full_rate_gap = SECTORS / lanes;
+    restart_lines = -1;
+    credit_age = 0;
+    idle_cycles = 0;
+    saving = 1;
+    fork
+      begin
+        start_save(k, base, groups);
+        wait_clk(100);
+        restart_lines = hub[k].write_log.size() + PARTIAL_RESTART;
+        hub[k].set_timing(0, 2, 1, 2, 0, 2);
+        finish_save(k, 40000, 16);
+        saving = 0;
+      end
+      while (saving) begin
+        @(posedge clk);
+        credit_age = (hub[k].write_held >= 2) ? credit_age + 1 : 0;
+        if (restart_lines < 0 || hub[k].write_log.size() < restart_lines) begin
+          continue;
+        end
+
+        // Complete rows of the groups accepted so far, less those sent
+        stream = save_stream[k];
+        if (source[k].accepted >= stream.group_count()) begin
+          rows_in = stream.unit_count() / ROW_UNITS;
+        end else begin
+          rows_in = record_start(stream.records[source[k].accepted]) / ROW_UNITS;
+        end
+        backlog = rows_in - hub[k].write_log.size() / 2;
+        if (backlog > PARTIAL_BACKLOG && credit_age > PARTIAL_CREDIT_AGE && mf_wr_valid[k] !== 1'b1) begin
+          idle_cycles++;
+          if (idle_cycles <= 4) begin
+            fail($sformatf("partition %0d: no line sent with %0d rows waiting and %0d write credits held for %0d cycles",
+                           k, backlog, hub[k].write_held, credit_age));
+          end
+        end
+      end
+    join
+
+    longest_gap = 0;
+    for (int index = SETTLE_BEATS + 1; index < source[k].accept_cycle.size(); index++) begin
+      gap = source[k].accept_cycle[index] - source[k].accept_cycle[index - 1];
+      if (gap > longest_gap) begin
+        longest_gap = gap;
+      end
+    end
+    $display("NOTE partition %0d: partial backlog, longest gap between beats %0d cycles, drain idle %0d cycles",
+             k, longest_gap, idle_cycles);
+    if (longest_gap > full_rate_gap) begin
+      fail($sformatf("partition %0d: %0d cycles between save beats with the ring far from full, %0d at full rate",
+                     k, longest_gap, full_rate_gap));
+    end
+  endtask
+
+  // Rows waiting in the window: the 16 write credits go to eight RAW rows,
+  // whose credits come back late. One or two more RAW rows and a partial row
+  // then wait in the four-row window, and the source pauses. The window is
+  // far from overflowing, so the waiting rows stay there and leave straight
+  // from it once the credits return. The first line must therefore follow
+  // the first returning credit after the same delay with one or with two
+  // rows waiting.
+  localparam int WINDOW_CREDIT_WAIT = 150;
+  localparam int WINDOW_FIRST_ROWS  = 8;
+
+  task automatic window_wait_on(int k, int rows, output int delay);
+    group_t    groups[$];
+    group_t    rest[$];
+    bit [33:0] base;
+    longint    credit_cycle;
+
+    set_fast(k);
+    hub[k].set_timing(WINDOW_CREDIT_WAIT, WINDOW_CREDIT_WAIT, 1, 2, 0, 2);
+    groups = raw_groups(WINDOW_FIRST_ROWS + rows);
+    groups.push_back('0);
+    rest = mixed_groups(6);
+    base = random_base();
+    start_save(k, base, {groups, rest}, 0);
+    source[k].load(groups, 0);
+    while (source[k].accepted < groups.size()) begin
+      @(posedge clk);
+    end
+    wait_clk(24);
+    if (hub[k].write_log.size() != 2 * WINDOW_FIRST_ROWS || mf_wr_credit[k] !== 1'b0) begin
+      fail($sformatf("partition %0d: %0d lines sent before the window test, expected %0d with the credits out",
+                     k, hub[k].write_log.size(), 2 * WINDOW_FIRST_ROWS));
+    end
+
+    // First returning credit and first line after it, both at the ports
+    while (mf_wr_credit[k] !== 1'b1) begin
+      @(posedge clk);
+    end
+    credit_cycle = cycle;
+    while (mf_wr_valid[k] !== 1'b1) begin
+      @(posedge clk);
+    end
+    delay = int'(cycle - credit_cycle);
+
+    hub[k].set_timing(0, 2, 1, 2, 0, 2);
+    source[k].load(rest);
+    finish_save(k, 4000, 1);
+  endtask
+
+  task automatic window_waits_on(int k);
+    int delay [2];
+    window_wait_on(k, 1, delay[0]);
+    window_wait_on(k, 2, delay[1]);
+    $display("NOTE partition %0d: first line %0d cycles after the credits with one row in the window, %0d with two",
+             k, delay[0], delay[1]);
+    if (delay[1] != delay[0]) begin
+      fail($sformatf("partition %0d: first line %0d cycles after the credits with two rows in the window, %0d with one",
+                     k, delay[1], delay[0]));
+    end
+    wait_credits(k, FULL_CREDITS, 400);
+  endtask
+
   task automatic run_credits();
     group_t    groups [PARTS][$];
     bit [33:0] base [PARTS];
@@ -1788,6 +1934,23 @@ module cce_tb;
       backlog_on(2);
       backlog_on(3);
     join
+
+    // Rows waiting in the window, then a partial backlog, on every partition
+    fork
+      window_waits_on(0);
+      window_waits_on(1);
+      window_waits_on(2);
+      window_waits_on(3);
+    join
+    fork
+      partial_backlog_on(0, PARTIAL_CREDIT_WAIT);
+      partial_backlog_on(1, PARTIAL_CREDIT_WAIT + 20);
+      partial_backlog_on(2, PARTIAL_CREDIT_WAIT + 40);
+      partial_backlog_on(3, PARTIAL_CREDIT_WAIT + 60);
+    join
+    for (int k = 0; k < PARTS; k++) begin
+      wait_credits(k, FULL_CREDITS, 400);
+    end
 
     // A core reset in mid-save, then a full-rate save
     for (int k = 0; k < PARTS; k++) begin

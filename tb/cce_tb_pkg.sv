@@ -208,6 +208,35 @@ package cce_tb_pkg;
     return groups;
   endfunction
 
+  // Sectors a little below RAW size, DELTA16 against the sector before with
+  // five to seven escapes, among random ones
+  function automatic group_list_t near_raw_groups(int count);
+    group_t  groups[$];
+    group_t  group;
+    group_t  previous;
+    sector_t sector;
+    previous = '0;
+    for (int index = 0; index < count; index++) begin
+      for (int position = 0; position < SECTORS; position++) begin
+        for (int word = 0; word < WORDS; word++) begin
+          sector[32*word +: 32] = random.next();
+        end
+        if (random.percent(60)) begin
+          for (int word = 0; word < WORDS; word++) begin
+            sector[32*word +: 32] = word_of(sector_of(previous, position), word) + small_value(16);
+          end
+          for (int escape = random.range(5, 7); escape > 0; escape--) begin
+            sector[32*random.range(0, WORDS - 1) +: 32] = random.next();
+          end
+        end
+        group[256*position +: 256] = sector;
+      end
+      groups.push_back(group);
+      previous = group;
+    end
+    return groups;
+  endfunction
+
   function automatic group_list_t mixed_groups(int count);
     group_t groups[$];
     data_generator generator;
@@ -476,10 +505,11 @@ package cce_tb_pkg;
       accepted = 0;
     endfunction
 
-    function void load(group_t groups[$]);
+    // A stream may be loaded in parts, the last part with ends set
+    function void load(group_t groups[$], bit ends = 1);
       foreach (groups[index]) begin
         data_queue.push_back(groups[index]);
-        last_queue.push_back(index == groups.size() - 1);
+        last_queue.push_back(ends && index == groups.size() - 1);
       end
     endfunction
 
