@@ -429,7 +429,56 @@ record offset advance and the unpacker's queue write. The figures of the run
 are in ``runs/signoff.csv``, which ``--record`` wrote. The partition's
 configuration now sets ``patience = 3`` for the audit.
 
-2.16 Not run
+2.16 bench-4: checks on the return of write credits
+---------------------------------------------------
+
+signoff-2 left five of the partition's 30 mutants alive. Two phases were
+added to the credits run on every partition (commit 0547d97). In the first,
+one or two RAW rows wait in the four-row window while the write credits are
+out; such rows leave straight from the window, so the first line must
+follow the first returning credit by the same delay either way. In the
+second, a stream just below RAW size part-fills the ring while the credits
+are out; the save must keep full rate, and the drain must send a line in
+every cycle while rows wait and credits are in hand. Each check was seen to
+fail on its mutant in a scratch copy of the RTL and passes on the RTL.
+
+=============  ===========  ===========
+Mutant run     Before       After
+=============  ===========  ===========
+cce_partition  25 of 30     28 of 30
+cce_top        27 of 30     28 of 30
+=============  ===========  ===========
+
+The two survivors, in the unpacker's queue slot 5 and the packer's
+first-field enable, changed no output in any sequence tried, but are not
+proved equivalent. The control mutant that holds ``row_ready[1] &&
+row_ready[2]`` at 1 still survives in the partition's run. The figures come
+from ``signoff run --only mutants`` at each level; no whole run has used
+this bench yet.
+
+2.17 signoff-3: whole sign-off of the top
+-----------------------------------------
+
+``signoff run signoff/cce_top.toml -j 10 --record`` started on the route-4
+top and the route-3 partition. Its results so far are below.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+passed       lock, size, structure, equiv, design, rtl, bench, coverage, mutants
+             (at least 85% of 30 and 70% of 20 more), placement
+gatesim      0 of 20: every run fails at time 0 on the save ingress assertion
+             (cce_save_ingress.sv:259) in the partitions' RTL
+===========  ======================================================================
+
+The top's netlist, started random or all ones, shows the partitions' reset
+as released before their RTL registers were cleared, which armed the
+partition modules' assertions too early. Commit d8e6d7e arms them after a
+clock edge has seen reset, outside synthesis; the partition's synthesized
+netlist is byte for byte the same, and ``--only gatesim,bench,design`` then
+passed 20 of 20 gate-level runs.
+
+2.18 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per

@@ -37,7 +37,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 455 (global overflow 464) | route-3 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-3 |
-| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: running at the time of writing | signoff-2 |
+| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top (signoff-3): passes lock, size, structure, equiv, design, rtl, bench, coverage, mutants and placement so far, fails its gate-level runs, since mended; the rest had not reported at the time of writing | signoff-2, signoff-3 |
 
 ## Test
 
@@ -65,9 +65,10 @@ route-3 (signoff-2) passes 19 checks, among them DRC, LVS, IR drop and the
 gate-level runs. It misses setup by 17.2 ps on input ports into the pin
 registers and the restore port's clock gate enable, and slew at the test
 enables of two clock gates (0.3675 ns against 0.32 ns), whose driver is held
-constant in functional mode and so left alone by repair. Its bench catches
-25 of 30 mutants, and its constraint audit did not finish within the
-time-out, so clocks, sdc, constrained and exceptions reported no items. At
+constant in functional mode and so left alone by repair. Its constraint
+audit did not finish within the time-out, so clocks, sdc, constrained and
+exceptions reported no items. The bench now catches 28 of 30 mutants at each
+level (bench-4); two survivors are not proved equivalent. At
 the top, global routing overflows by 464 tracks and the detailed router stops
 at 455 violations, most of them at the partitions' south pins. The top misses
 setup by 38.8 ps on the configuration bridge's crossing and hold by 27.1 ps
