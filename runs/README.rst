@@ -456,27 +456,38 @@ row_ready[2]`` at 1 still survives in the partition's run. The figures come
 from ``signoff run --only mutants`` at each level; no whole run has used
 this bench yet.
 
-2.17 signoff-3: whole sign-off of the top
------------------------------------------
+2.17 signoff-3 and signoff-4: whole sign-off of the top
+-------------------------------------------------------
 
-``signoff run signoff/cce_top.toml -j 10 --record`` started on the route-4
-top and the route-3 partition. Its results so far are below.
-
-===========  ======================================================================
-Check        Result
-===========  ======================================================================
-passed       lock, size, structure, equiv, design, rtl, bench, coverage, mutants
-             (at least 85% of 30 and 70% of 20 more), placement
-gatesim      0 of 20: every run fails at time 0 on the save ingress assertion
-             (cce_save_ingress.sv:259) in the partitions' RTL
-===========  ======================================================================
+``signoff run signoff/cce_top.toml -j 10 --record`` (signoff-3) started on
+the route-4 top and the route-3 partition. It passed lock, size, structure,
+equiv, design, rtl, the bench, coverage, mutants and placement, and failed
+every gate-level run at time 0 on the save ingress assertion
+(cce_save_ingress.sv:259) in the partitions' RTL. After about an hour, with
+DRC at 322 of its 931 windows, the machine ran out of memory and the kernel
+ended the sign-off command's own process at 46.5 GB; the run wrote no
+report.
 
 The top's netlist, started random or all ones, shows the partitions' reset
 as released before their RTL registers were cleared, which armed the
 partition modules' assertions too early. Commit d8e6d7e arms them after a
 clock edge has seen reset, outside synthesis; the partition's synthesized
-netlist is byte for byte the same, and ``--only gatesim,bench,design`` then
-passed 20 of 20 gate-level runs.
+netlist is byte for byte the same.
+
+signoff-4 is the same run at ``-j 6`` on the same layouts, with that commit
+and the bench of bench-4. Its results at the time of writing are below.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+passed       lock, size, structure, design, equiv, rtl, bench, coverage,
+             placement
+gatesim      20 of 20 runs pass; the one failing item asked for the pending row's
+             removal, which followed
+===========  ======================================================================
+
+The other checks had not reported, and the sign-off process held about
+20 GB.
 
 2.18 Not run
 ------------
