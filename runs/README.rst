@@ -481,7 +481,7 @@ and the bench of bench-4. Its results at the time of writing are below.
 Check        Result
 ===========  ======================================================================
 passed       lock, size, structure, design, equiv, rtl, bench, coverage,
-             placement
+             placement, mutants
 gatesim      20 of 20 runs pass; the one failing item asked for the pending row's
              removal, which followed
 ===========  ======================================================================
