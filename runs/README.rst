@@ -481,13 +481,15 @@ and the bench of bench-4. Its results at the time of writing are below.
 Check        Result
 ===========  ======================================================================
 passed       lock, size, structure, design, equiv, rtl, bench, coverage,
-             placement, mutants
+             placement, mutants, power
 gatesim      20 of 20 runs pass; the one failing item asked for the pending row's
              removal, which followed
 ===========  ======================================================================
 
-The other checks had not reported, and the sign-off process held about
-20 GB.
+The other checks had not reported when the session's time ran out: DRC
+had checked 190 of its 931 windows in 25 minutes, and the sign-off process
+held about 20 GB. The run was stopped there, so the top still has no
+complete whole sign-off run.
 
 2.18 Not run
 ------------

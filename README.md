@@ -37,7 +37,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 455 (global overflow 464) | route-3 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-3 |
-| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: signoff-3 ran out of the machine's memory after an hour; signoff-4 passes lock, size, structure, design, equiv, rtl, bench, coverage, gate-level runs, placement and mutants, and the rest had not reported at the time of writing | signoff-2, signoff-4 |
+| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: signoff-3 ran out of the machine's memory after an hour; signoff-4 passes lock, size, structure, design, equiv, rtl, bench, coverage, gate-level runs, placement, mutants and power, and was stopped with DRC at 190 of 931 windows | signoff-2, signoff-4 |
 
 ## Test
 
