@@ -14,6 +14,106 @@ open_stage 9_detailed_route
 # in its hook.
 extract_layout $build_dir/routed.spef
 report_stage_timing $reports/routed_timing_before.rpt $repair(paths)
+
+# -----------------------------------------------------------------------------
+# Hold buffers that the extracted layout does not need
+# -----------------------------------------------------------------------------
+# Hold repair before routing works on estimated clock and data wires. On the
+# top of trial-5a (runs/README.rst) it left four hold buffers on a network
+# input whose hold slack at FF was then 35.7 ps on the extracted layout, while
+# the same path missed setup at SS by 84.3 ps: on the global routes'
+# estimates the partition's clock pin stood 135 ps after the launching
+# register at FF, and 167 ps once extracted.
+# On each path that misses setup, hold buffers are taken out while the hold
+# slack through them, less their fast-corner delay, stays above the margin.
+# The nets that they joined are routed again; the repair rounds that follow
+# mend any hold that the estimate of a removal missed.
+proc hold_buffer_delay {inst} {
+  set in  [get_pins [$inst getName]/A]
+  set out [get_pins [$inst getName]/Y]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set a [get_property $in  arrival_min_$edge]
+    set y [get_property $out arrival_min_$edge]
+    if {![string is double -strict $a] || ![string is double -strict $y] || abs($a) > 1e20 || abs($y) > 1e20} {
+      return -1
+    }
+    set delay [expr {max($delay, $y - $a)}]
+  }
+  return $delay
+}
+
+proc trim_hold_buffers {margin report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set taken {}
+  set seen [dict create]
+  set nets {}
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach end $ends {
+    set chain {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || ![string match hold* [$inst getName]]} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend chain $inst
+    }
+    if {![llength $chain]} continue
+    # The hold slack through the chain's last buffer covers every end behind
+    # it; each buffer taken out spends its fast-corner delay of that slack.
+    set budget 1e9
+    foreach inst $chain {
+      set s [get_property [get_pins [$inst getName]/Y] slack_min]
+      if {[string is double -strict $s]} { set budget [expr {min($budget, $s)}] }
+    }
+    set budget [expr {$budget - $margin}]
+    set setup [get_property $end slack]
+    foreach inst $chain {
+      dict set seen [$inst getName] 1
+      set delay [hold_buffer_delay $inst]
+      if {$delay < 0 || $delay > $budget} continue
+      set budget [expr {$budget - $delay}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
+          lappend nets [$net getName]
+        }
+      }
+      lappend taken [$inst getName]
+      puts $out [format "%s on %s: setup %.1f ps, %.1f ps of hold slack spent, %.1f ps left" \
+        [$inst getName] [get_full_name [get_property $end endpoint]] $setup $delay [expr {$budget + $margin}]]
+    }
+  }
+  puts $out "[llength $taken] hold buffers taken out of [llength $ends] ends that miss setup"
+  close $out
+  if {![llength $taken]} {
+    return 0
+  }
+  # Routed again: the nets that remain of each joined pair lose their wires.
+  global_route -start_incremental
+  remove_buffers {*}$taken
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::design(min_layer) -top_routing_layer $::design(max_layer) \
+                 -output_drc $::reports/trim_drc.rpt
+  return [llength $taken]
+}
+
+if {[route_clean]} {
+  set trimmed [trim_hold_buffers $cts(hold_margin) $reports/hold_trim.rpt]
+  if {$trimmed} {
+    extract_layout $build_dir/routed.spef
+    report_stage_timing $reports/routed_timing_trimmed.rpt $repair(paths)
+  }
+}
 source_hook routed_repair
 
 # -----------------------------------------------------------------------------
