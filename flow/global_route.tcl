@@ -27,6 +27,20 @@ estimate_parasitics -global_routing
 # tree broke the slew limit at sign-off (run signoff-1). The slew margin on
 # the routes is the level's repair(route_slew_margin).
 repair_design -slew_margin $repair(route_slew_margin) -cap_margin $repair(cap_margin) {*}[tool_options repair_design]
+
+# Logic that the functional mode holds constant behind those ports, such as
+# the gate that frees the clock gates in test mode, is left alone by that
+# repair, though sign-off judges its slew too: in run signoff-2 one such
+# gate drove two clock gates' test enables 200 um away at 0.37 ns against
+# 0.32 ns. It is repaired with the case analysis lifted.
+if {[info exists repair(held_ports)]} {
+  foreach port $repair(held_ports) {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $repair(route_slew_margin) -cap_margin $repair(cap_margin)
+  read_constraints
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose

@@ -102,6 +102,12 @@ set repair(cap_margin)        10
 # the scan enable at two clock gates 9% over the limit on a net that this
 # repair had left 10% under it (first run after signoff-1).
 set repair(route_slew_margin) 25
+# Ports that the functional mode holds by case analysis; repair on the routes
+# also runs with them free (global_route.tcl). In trial-5b the two clock
+# gates' test enables came from 207 ps to 121 ps at the flow's extraction.
+# The top leaves them held: a trial with them free at both levels ended the
+# top 25 ps worse with 175 more router violations.
+set repair(held_ports)        {scan_en test_mode}
 set repair(max_wire_length)   180
 set repair(paths)             20
 set repair(wns_target)        -33.0
