@@ -114,6 +114,54 @@ if {[route_clean]} {
     report_stage_timing $reports/routed_timing_trimmed.rpt $repair(paths)
   }
 }
+
+# -----------------------------------------------------------------------------
+# Clock gates whose enable misses setup
+# -----------------------------------------------------------------------------
+# Clock gates come from synthesis and repair leaves them as they are. A gate
+# at the root of a large branch is clocked early, so its enable has little
+# time: in trial-5b the restore data gate's enable, a network input through
+# two gates, missed by 23.4 ps, 65.7 ps of it the RVT gate's setup. Such a
+# gate takes the faster flavours of the same footprint in turn
+# (repair(gate_flavours)), which needs no new routing, and keeps a flavour
+# only where the design's worst setup and hold slack both stay or gain.
+proc swap_gate_flavours {flavours report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set enable [get_pins [$inst getName]/ENA]
+    set slack [get_property $enable slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    set start $slack
+    foreach flavour $flavours {
+      set faster [regsub {_[A-Z]+$} [$master getName] "_$flavour"]
+      set other [[ord::get_db] findMaster $faster]
+      if {$other eq "NULL"} {
+        error "routed repair: no master $faster"
+      }
+      set setup [worst_slack -max]
+      set hold  [worst_slack -min]
+      set old   [$inst getMaster]
+      $inst swapMaster $other
+      set now [get_property $enable slack_max]
+      if {$now <= $slack || [worst_slack -max] < $setup || [worst_slack -min] < min($hold, 0.0)} {
+        $inst swapMaster $old
+        continue
+      }
+      set slack $now
+      if {$slack >= 0} break
+    }
+    puts $out [format "%s: enable slack %.1f ps to %.1f ps, %s" [$inst getName] $start $slack \
+                 [[$inst getMaster] getName]]
+  }
+  close $out
+}
+
+if {[info exists repair(gate_flavours)]} {
+  swap_gate_flavours $repair(gate_flavours) $reports/gate_flavours.rpt
+}
 source_hook routed_repair
 
 # -----------------------------------------------------------------------------

@@ -109,6 +109,9 @@ set repair(route_slew_margin) 25
 # top 25 ps worse with 175 more router violations.
 set repair(held_ports)        {scan_en test_mode}
 set repair(max_wire_length)   180
+# Faster flavours that a clock gate whose enable misses setup may take
+# (routed_repair.tcl)
+set repair(gate_flavours)     {L SL}
 set repair(paths)             20
 set repair(wns_target)        -33.0
 # Every switching port keeps its buffer through repair: timing repair took 47

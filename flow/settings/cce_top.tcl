@@ -107,6 +107,9 @@ set repair(cap_margin)        10
 # Slew margin of the repair on the global routes
 set repair(route_slew_margin) 10
 set repair(max_wire_length)   180
+# Faster flavours that a clock gate whose enable misses setup may take
+# (routed_repair.tcl)
+set repair(gate_flavours)     {L SL}
 set repair(paths)             20
 set repair(wns_target)        -33.0
 # The top's port buffers feed the partitions' pins straight, and hold repair
