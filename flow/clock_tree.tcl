@@ -176,7 +176,9 @@ if {[info exists cts(follow)]} {
 report_clock_skew > $reports/clock_skew.rpt
 report_clock_latency > $reports/clock_latency.rpt
 
+hold_reserve 1
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
+hold_reserve 0
 detailed_placement
 check_placement -verbose
 

@@ -168,6 +168,30 @@ proc read_constraints {} {
   set_dont_use $::design(dont_use)
 }
 
+# Setup reserve kept in hand at chosen registers (repair(reserve_registers)):
+# while repair runs, the setup uncertainty at their clock pins is raised by
+# repair(reserve_ps) over the constraints' own (repair(setup_uncertainty)), so
+# that repair keeps that much slack into them; reports see the constraints'
+# figure again. A level without the setting holds no reserve.
+proc hold_reserve {on} {
+  if {![info exists ::repair(reserve_registers)]} {
+    return
+  }
+  set pins {}
+  foreach pattern $::repair(reserve_registers) {
+    set found [get_pins -quiet "$pattern/CLK"]
+    if {![llength $found]} {
+      error "reserve: no register matches $pattern"
+    }
+    lappend pins {*}$found
+  }
+  if {$on} {
+    set_clock_uncertainty -setup [expr {$::repair(setup_uncertainty) + $::repair(reserve_ps)}] $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Tool hooks
 # -----------------------------------------------------------------------------

@@ -41,7 +41,9 @@ if {[info exists repair(held_ports)]} {
   read_constraints
   estimate_parasitics -global_routing
 }
+hold_reserve 1
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
+hold_reserve 0
 detailed_placement
 check_placement -verbose
 

@@ -20,7 +20,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
               -max_wire_length $repair(max_wire_length) {*}[tool_options repair_design]
+hold_reserve 1
 repair_timing -setup
+hold_reserve 0
 
 # The offset loop's fence is brought up to date before legalization: logic
 # that repair rebuilt inside the loop joins it, and buffers that repair put on

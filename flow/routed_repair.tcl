@@ -162,7 +162,9 @@ proc swap_gate_flavours {flavours report} {
 if {[info exists repair(gate_flavours)]} {
   swap_gate_flavours $repair(gate_flavours) $reports/gate_flavours.rpt
 }
+hold_reserve 1
 source_hook routed_repair
+hold_reserve 0
 
 # -----------------------------------------------------------------------------
 # Clocks timed together, on the extracted layout

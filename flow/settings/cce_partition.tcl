@@ -112,6 +112,14 @@ set repair(max_wire_length)   180
 # Faster flavours that a clock gate whose enable misses setup may take
 # (routed_repair.tcl)
 set repair(gate_flavours)     {L SL}
+# The raw-fallback change needs 250 ps of setup slack into the C4 size and
+# mode registers and their centre copies (specification, section 4.2). Repair
+# keeps 280 ps there, 30 ps for the wires and tree still to come: route-5,
+# without it, lost 38 ps from placement to the extracted layout and ended at
+# 204.7 ps. The setup uncertainty is the constraints' own.
+set repair(reserve_registers) {g_compress_lane*.u_lane.mode_q* u_packer.size_copy_q* u_packer.mode_copy_q*}
+set repair(reserve_ps)        280
+set repair(setup_uncertainty) 20
 set repair(paths)             20
 set repair(wns_target)        -33.0
 # Every switching port keeps its buffer through repair: timing repair took 47
