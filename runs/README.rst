@@ -59,6 +59,19 @@ route-3    e439e41   cce_top        routed        -83.1     -11.6       -27.1   
 route-4    75475f8   cce_top        routed ECO    -38.8     -11.0       -27.1   --        455      11 axi_clk delay cells to SLVT
 signoff-2  e439e41   cce_partition  sign-off      -17.2     -0.34       2.3     --        0        fails: slack, electrical,
                                                                                                    mutants; audit timed out
+route-5    ff9e314   cce_partition  clock tree    -35.5     -0.49       2.0     --        --       9,148 hold buffers
+route-5    ff9e314   cce_partition  global route  -45.7     -0.05       8.9     3         --
+route-5    ff9e314   cce_partition  routed        -8.0      -0.018      10.2    --        0        32,859, 63%, 1 hold buffer
+                                                                                                   trimmed
+route-5    ff9e314   cce_top        clock tree    -88.7     -32.7       0.8     --        --       1,622 hold buffers
+route-5    ff9e314   cce_top        global route  -84.6     -247.2      -19.1   6         --       10,359 more hold buffers
+route-5    ff9e314   cce_top        routed        -31.7     -6.3        0.9     --        0        6,773 hold buffers trimmed
+route-6    680e889   cce_partition  clock tree    -22.4     -0.04       4.1     --        --       reserve held by repair
+route-6    680e889   cce_partition  global route  -40.4     -0.04       2.1     9         --
+route-6    680e889   cce_partition  routed        0.8       0           7.0     --        0        33,021, 63%, reserve 351.0 ps
+route-6    680e889   cce_top        clock tree    -69.8     -89.7       0.8     --        --       6,453 hold buffers
+route-6    680e889   cce_top        global route  -84.9     -162.5      0.8     2         --       8,147 more hold buffers
+route-6    680e889   cce_top        routed        -37.1     -9.6        -11.1   --        0        4,120 hold buffers trimmed
 =========  ========  =============  ============  ========  ==========  ======  ========  =======  ==============================
 
 2 Records
@@ -456,8 +469,8 @@ row_ready[2]`` at 1 still survives in the partition's run. The figures come
 from ``signoff run --only mutants`` at each level; no whole run has used
 this bench yet.
 
-2.17 signoff-3 and signoff-4: whole sign-off of the top
--------------------------------------------------------
+2.17 signoff-3 to signoff-5: whole sign-off of the top
+-----------------------------------------------------
 
 ``signoff run signoff/cce_top.toml -j 10 --record`` (signoff-3) started on
 the route-4 top and the route-3 partition. It passed lock, size, structure,
@@ -491,7 +504,223 @@ had checked 190 of its 931 windows in 25 minutes, and the sign-off process
 held about 20 GB. The run was stopped there, so the top still has no
 complete whole sign-off run.
 
-2.18 Not run
+signoff-5 is the same run again at ``-j 6`` (commit 0c7756c), started first
+in the session. Beside it ran the trials of section 2.18 (up to about 4 GB
+each), an audit-only run of the partition (``--only
+clocks,sdc,constrained,exceptions``, 3.5 to 5 GB) and, for its last minute, a
+CI run in a clean checkout. It passed lock, size, structure, design, equiv,
+rtl, coverage, the bench, the gate-level runs (20 of 20), mutants,
+crossings (4 of 4) and placement (4 of 4). DRC began 50 minutes in, with all
+931 windows cut in 9 minutes. The sign-off command's own Python process
+held 18.9 GB at 25 minutes, 22.1 GB when DRC began and 25.2 GB at 56
+minutes, then rose to 38.2 GB within the next minute, and the kernel ended
+it at 40.3 GB of its own (06:20 UTC), with 67 windows checked; the run wrote
+no report. The other processes then held about 7 GB of the machine's 47 GB.
+
+The 71 window reports that were written count 63,605 markers of the rules
+that the sign-off command takes as stock. Beyond those they hold M4.S.2
+(256), GCUT.AUX.1 (86), M4.W.5 (74), M2.A.1 (14), V6.S.1-2-3 (11), V4.S.1-2-3
+(7), V5.S.1-2-3, M6.S.2, V1.M2.EN.2 and M5.W.5 (4 each), read by a script
+that counted the categories of ``drc/window*.lyrdb``; this is no sign-off
+result, and route-4 is the layout whose router left 455 violations.
+
+2.18 trial-5a to trial-5d: partition edge, hold trim, clock gates, budgets
+--------------------------------------------------------------------------
+
+These trials ran in build folders of their own while signoff-5 read the
+route-3 partition and route-4 top. Their thread counts (4 to 6) differ from
+CI's 8, so their figures judge the changes; route-5 gives the figures of the
+committed flow.
+
+The 348 M5 spacing violations of route-4 lay at the partitions' south pins.
+The partition's LEF, written with shapes grown by the tool's default factor,
+had one M5 obstruction from x = 3.0 to 233.2 um and y = 0 to 0.18 um over the
+pins and the routes that leave them. Written as drawn near the edge
+(commit 6a44b7a), the top of trial-5a (route-3 partition, 5 threads) globally
+routed with 4 tracks of overflow (was 464) and detailed-routed with 0
+violations (was 455). Routed repair, which runs only on a clean route, then
+mended hold (-7.1 ps to +0.5 ps) but ended setup at -77.3 ps, on partition
+3's network inputs.
+
+Those inputs carried four hold buffers each. On the extracted layout the
+hold slack at FF through them was 35.7 ps (net_save_data[382]), while setup
+at SS missed by 84.3 ps: on the global routes' estimates the partition's
+clock pin stood 135 ps after the launching register at FF, 167 ps once
+extracted. Commit b1b6eb2 takes such buffers out on the routed layout before
+the repair rounds. On trial-5a that took out 2,893 buffers and cut total
+negative setup slack from -107.0 ns to -44.2 ns at unchanged hold.
+
+Trial-5b is the partition with a second repair on the global routes with
+scan_en and test_mode free (commit c7feb7a): the two clock gates' test
+enables came to 121 and 117 ps at the flow's extraction (207 ps in route-3;
+signoff-2 read 367.5 ps). Trial-5c adds the clock gate flavour swap
+(commit da85c34) and the 380 ps input budget of the cfg_ and idx_ ports
+(commit ff9e314, from a new synthesis); trial-5d is the top on trial-5c's
+views.
+
+========  =============  ==============================  ============  ========  ==============
+Run       Level          Stage                           WNS (ps)      TNS (ns)  Hold (ps)
+========  =============  ==============================  ============  ========  ==============
+trial-5a  cce_top        routed, before repair           -87.3         -107.0    -7.1
+trial-5a  cce_top        after the hold trim             -77.8         -44.2     -7.1
+trial-5a  cce_top        routed repair                   -77.3         -49.9     0.5
+trial-5b  cce_partition  routed repair                   -23.4         -0.035    2.5
+trial-5c  cce_partition  clock tree                      -35.5         -0.49     2.0
+trial-5c  cce_partition  global route (3 tracks over)    -45.7         -0.05     8.9
+trial-5c  cce_partition  routed repair                   -5.6          -0.006    10.2
+trial-5c  cce_partition  final (after fill)              -8.0          -0.018    10.2
+trial-5d  cce_top        global route (6 tracks over)    -84.6         -247.2    -19.1
+trial-5d  cce_top        routed, before repair           -101.8        -41.0     -35.0
+trial-5d  cce_top        after the hold trim             -20.1         -6.3      -35.0
+trial-5d  cce_top        routed repair and final         -31.7         -6.3      0.9
+========  =============  ==============================  ============  ========  ==============
+
+Every trial routed with 0 router violations. In trial-5c only the restore
+data gate's enable (-8.0 ps, now SLVT) and three network input registers
+(-1.5 ps) miss; the enables of the clock gates' test inputs read 43 and 37 ps
+of slew. In trial-5d the trim took out 6,773 of the 11,981 hold buffers of
+the tree and global-route stages. The misses left are network inputs of
+partitions 1 to 3 (net_save_valid -31.7 ps, net_restore_ready,
+net_save_data).
+
+Why those inputs stay tight was read from trial-5a's extracted top. The
+launching reference is the register nearest the top's mean (884.9 ps at SS,
+471.4 ps at FF, late), and the capturing registers behind partition 3's pin
+sit at 426 + 410 ps at SS but 304 + 273 ps at FF. The top's branch to the
+partition pin and the partition's branch to its south pin registers carry
+more wire than the top's chain of delay buffers, so they scale by about 1.6
+from FF to SS against about 1.9, and the pin registers are clocked about
+100 ps after the reference at FF while about 50 ps before it at SS (derates
+included; an input delay on a reference pin gets no reconvergence credit).
+Hold buffers, which scale by 2.1 to 2.5, cannot then meet both. Options
+that were worked through, and not taken in this round: trees of another
+flavour (a few ps), SLVT hold buffers (about 10 ps), and a register at the
+top's network pins (a change of the plan's latency).
+
+2.19 route-5: both levels with the flow of commit ff9e314
+--------------------------------------------------------
+
+Both levels ran from synthesis to GDS in a clean checkout of commit ff9e314
+at the CI's 8 threads, and gave the same figures as trial-5c and trial-5d,
+which ran at 4 and 6 threads. The own checks were run on this build in the
+CI's order (check-routed, equiv-final, check-floorplans, scan-sim, xcheck),
+and all pass. The partition's synthesis changed with the new input budget.
+
+====================================  ==========================  ==========================
+Own check (route-5)                   cce_partition               cce_top
+====================================  ==========================  ==========================
+Router violations, unrouted nets      0, 0                        0, 0
+Global overflow (incremental)         3 tracks                    6 tracks
+Routed setup, hold (flow extraction)  -8.0 ps, +10.2 ps           -31.7 ps, +0.9 ps
+Clock skew at SS (own limit 60 ps)    32.8 ps                     69.6 ps (registers, SRAMs
+                                                                  and partitions' insertion)
+Clock skew at TT, pin slew at TT      23.7 ps, 31.5 ps            55.8 ps, 32.2 ps
+SLVT share (limit 28%)                0.04%                       0.03%
+Equivalence of final netlists         proved                      proved
+Scan shift simulation, reset check    pass                        pass
+====================================  ==========================  ==========================
+
+Flat timing of the final netlists with their extracted parasitics
+(``make flat-timing FLAT_VIEWS=final``):
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      -31.7        5.2
+func    FF      122.0        -0.7
+shift   SS      753.1        5.2
+shift   FF      883.7        -0.7
+======  ======  ===========  ==========
+
+The flat setup miss is partition 1's save ingress count register behind
+net_save_valid, the same input as the top's own worst path; the flat hold
+miss is partition 1's pin register of net_save_data[765]. Against route-4,
+flat setup went from -64.1 to -31.7 ps and flat hold from -11.5 to -0.7 ps.
+
+2.20 signoff-6: whole sign-off of the route-5 partition, stopped
+---------------------------------------------------------------
+
+``signoff run signoff/cce_partition.toml -j 4 --record`` ran on the route-5
+partition (commit ff9e314, in a clean checkout) and was stopped after 32
+minutes, once trial-6 showed a layout that closes the flow's own setup
+(section 2.21), so that the whole run could go to that layout instead. By
+then it had passed lock, size, design, structure, crossings, grid,
+placement, LVS, the bench, rtl, macros, coverage, equiv, parasitics, corners
+and power. Its other results:
+
+===========  ======================================================================
+Check        Lines of the report
+===========  ======================================================================
+electrical   13 of 14 items pass; the failing item asks for the removal of the
+             pending row cce_partition:electrical, under which nothing fails: the
+             clock gates' test enables now meet the slew limit
+slack        35 of 36 items pass; setup/func/SS: -0.000205 ns, net_restore_ready to
+             u_restore_egress.u_data_gate.u_icg/ENA, 1 of 48897 endpoints
+===========  ======================================================================
+
+The sign-off command's timing reads this partition 7.8 ps better than the
+flow's own extraction (-8.0 ps). An audit-only run on the route-3 partition
+(``--only clocks,sdc,constrained,exceptions``) was stopped after 84 minutes
+to free memory for the other runs; its audit in func at SS had written its
+port entries (3,377) and was in its pair phase, against the 180 minutes
+that patience = 3 allows.
+
+2.21 route-6: the setup reserve held by repair
+----------------------------------------------
+
+Route-5's partition kept only 204.7 ps of setup slack into the C4 size and
+mode registers on its extracted layout, against the 250 ps of the
+specification (section 4.2); it had 243 ps at placement. Commit 680e889
+raises the setup uncertainty at those registers' clock pins by 280 ps while
+repair runs. Trial-6 (partition, 6 threads) and route-6 (both levels, 8
+threads, commit 680e889, clean checkout) gave the same partition.
+
+====================================  ==========================  ==========================
+Own check (route-6)                   cce_partition               cce_top
+====================================  ==========================  ==========================
+Router violations, unrouted nets      0, 0                        0, 0
+Global overflow (incremental)         9 tracks                    2 tracks
+Routed setup, hold (flow extraction)  +0.8 ps, +7.0 ps            -37.1 ps, -11.1 ps
+Reserve into C4 (own limit 250 ps)    351.0 ps                    --
+Clock skew at SS (own limit 60 ps)    30.0 ps                     63.9 ps (registers, SRAMs
+                                                                  and partitions' insertion)
+Clock skew at TT, pin slew at TT      24.5 ps, 30.8 ps            55.1 ps, 29.8 ps
+SLVT share (limit 28%)                0.04%                       0.02%
+Equivalence of final netlists         proved                      proved
+Scan shift simulation, reset check    pass                        pass
+Floorplan check                       pass                        pass
+====================================  ==========================  ==========================
+
+Flat timing of the final netlists (``make flat-timing FLAT_VIEWS=final``):
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      -57.9        14.3
+func    FF      118.7        -1.8
+shift   SS      782.4        14.3
+shift   FF      895.9        -1.8
+======  ======  ===========  ==========
+
+The partition now meets setup and hold in the flow. The top is worse than
+route-5's on the new partition views: the worst paths are again network
+inputs (net_save_data[639] and [602] of partitions 0 to 2, -37.1 ps), and
+the repair rounds undid the round that mended hold (-11.1 ps to +0.1 ps)
+because setup then fell to -52.8 ps and total setup slack to -61.1 ns. Flat
+timing's worst setup path is partition 2's pin register of
+net_save_data[602] (-57.9 ps); its worst hold path is a fabric pipe register
+of the top (-1.8 ps). Inside the partition these inputs carry hold buffers
+for the partition's own budget (minimum input delay 0 at the partition's
+mean) while their hold slack there is 26.4 ps at FF, so each level pads the
+same path.
+
+Trial-7 (not adopted) mended the top's hold after the rounds with repair
+that may break setup: routed hold +5.5 ps, setup -59.8 ps (total -96.6 ns);
+flat timing then read +9.2 ps of hold at FF but -82.8 ps of setup at SS
+(total -207.4 ns). The flat hold miss of route-6 is 1.8 ps, so that trade
+was not taken.
+
+2.22 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per

@@ -10,33 +10,34 @@ again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 port. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, and the review table doc/design_review.rst.
 
-![Routed partition (run route-3)](runs/cce_partition_routed.png)
+![Routed partition (run route-6)](runs/cce_partition_routed.png)
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed to GDS at full size;
-the partition is routed clean, the top is not (see Open). The RTL is frozen at
-commit 7495368; the one change since, commit 0ce936c, touches a simulation
-assertion only. Figures name their run in runs/README.rst; routed timing is
+The design is **not signed off**. Both levels are routed to GDS at full size
+with no router violation (run route-6). The RTL is frozen at commit 7495368;
+the changes since (commits 0ce936c and d8e6d7e) touch simulation assertions
+only. The partition's cfg_ and idx_ input budget moved from 400 to 380 ps of
+the top's side in commit ff9e314 (doc/specification.rst, section 9.2). Figures name their run in runs/README.rst; routed timing is
 the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | -21.0 ps setup routed (25 endpoints), hold +2.5 ps at FF | route-3 |
-| Core clock at SS, top | 666.7 ps | -38.8 ps setup, -27.1 ps hold routed; flat -64.1 ps setup, -11.5 ps hold | route-4 |
-| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top 0.0 ps | route-3 |
+| Core clock at SS, partition | 666.7 ps | +0.8 ps setup routed, hold +7.0 ps at FF | route-6 |
+| Core clock at SS, top | 666.7 ps | -37.1 ps setup, -11.1 ps hold routed; flat -57.9 ps setup, -1.8 ps hold (route-5: -31.7 and +0.9 routed) | route-6 |
+| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top -3.8 ps | route-6 |
 | Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
 | Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
 | Restore latency | at most 11 cycles | 11 | bench-3 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
-| Partition utilization | 63% | 63% routed | route-3 |
-| SLVT share | at most 28% | 0.03% (partition), 0.02% (top) routed | route-3, route-4 |
-| Reserve into C4 size and mode registers | 250 ps | 272.2 ps routed (extracted) | route-3 |
-| Clock skew, partition | balanced, slew within 60 ps at TT | 24.5 ps over registers, 25.4 ps with SRAMs at SS, 40.4 ps slew at TT (extracted) | route-3 |
-| Clock skew, top | balanced to the partitions' insertion | 86.2 ps at SS, 68.7 ps at TT with the partitions' insertion (own limit 60 ps, a listed miss) | route-3 |
-| Router violations | none | partition 0, top 455 (global overflow 464) | route-3 |
+| Partition utilization | 63% | 63% routed | route-6 |
+| SLVT share | at most 28% | 0.04% (partition), 0.02% (top) routed | route-6 |
+| Reserve into C4 size and mode registers | 250 ps | 351.0 ps routed (extracted; route-5 had 204.7 ps) | route-6 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | 30.0 ps over registers and SRAMs at SS, 30.8 ps slew at TT (extracted) | route-6 |
+| Clock skew, top | balanced to the partitions' insertion | 63.9 ps at SS, 55.1 ps at TT with the partitions' insertion (own limit 60 ps; SS is a listed miss) | route-6 |
+| Router violations | none | partition 0, top 0 (incremental global overflow 9 and 2 tracks) | route-6 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
-| Equivalence of final netlists | proved | both levels equivalent | route-3 |
+| Equivalence of final netlists | proved | both levels equivalent | route-6 |
 | Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: signoff-3 ran out of the machine's memory after an hour; signoff-4 passes lock, size, structure, design, equiv, rtl, bench, coverage, gate-level runs, placement, mutants and power, and was stopped with DRC at 190 of 931 windows | signoff-2, signoff-4 |
 
 ## Test
