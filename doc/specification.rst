@@ -541,18 +541,12 @@ Ports               Top delay   Top's own share                                 
 ``net_``            300         port buffer 30, 15 to 20 um of wire, 20 of offset   360
 ``mf_``             235         60 for partitions 2 and 3, which run straight to    295
                                 the notch edges (0 and 1 have the fabric pipe)
-``cfg_``, ``idx_``  registers   clock to output 130 and 270 of wire (outputs), 250  400 out,
-                                (inputs)                                            380 in
+``cfg_``, ``idx_``  registers   clock to output 130 and 270 of wire                 400
 ``rst_n``           register    the synchronizer's output; ``mf_link_up`` follows   260 (in)
                                 it in the same cycle, with 295 out and 90 inside
 ``scan_`` (func)    100         up to 200 of scan routing                           300
 every port (shift)  2000        up to 300 to partition 3's control corner           2300
 ==================  ==========  ==================================================  =========
-
-The inputs of ``cfg_`` and ``idx_`` had 400 until run route-4. On that top,
-their whole paths from the top's registers kept at least 37.3 ps at SS through
-the partition's timing view, while the partition's side missed 400 by up to
-20.6 ps (route-3), so 20 ps of the top's share moved inside.
 
 9.3 Throughput and latency figures
 ----------------------------------
