@@ -16,7 +16,10 @@ if {[route_clean]} {
   if {$::repair(keep_port_buffers)} {
     set_opt_config -keep_port_buffers 1
   }
-  repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) \
+  # Setup slack kept in hand where the level's settings give it
+  # (repair(routed_setup_margin)), else none.
+  set margin [expr {[info exists ::repair(routed_setup_margin)] ? $::repair(routed_setup_margin) : 0}]
+  repair_routed_timing -rounds 4 -hold_margin $::cts(hold_margin) -setup_margin $margin \
                        -extract_args [list -ext_model_file $::route(rc_rules)] \
                        -design_args [list -slew_margin $::repair(slew_margin) -cap_margin $::repair(cap_margin) \
                                           -case_ports] \
