@@ -112,6 +112,10 @@ set repair(max_wire_length)   180
 # Faster flavours that a clock gate whose enable misses setup may take
 # (routed_repair.tcl)
 set repair(gate_flavours)     {L SL}
+# Setup slack that the repair rounds on the routed layout keep in hand: the
+# sign-off command read the route-6 partition 3.0 ps worse than the flow's
+# extraction (-2.2 ps against +0.8 ps, run signoff-7).
+set repair(routed_setup_margin) 5
 # The raw-fallback change needs 250 ps of setup slack into the C4 size and
 # mode registers and their centre copies (specification, section 4.2). Repair
 # keeps 280 ps there, 30 ps for the wires and tree still to come: route-5,
