@@ -720,7 +720,64 @@ flat timing then read +9.2 ps of hold at FF but -82.8 ps of setup at SS
 (total -207.4 ns). The flat hold miss of route-6 is 1.8 ps, so that trade
 was not taken.
 
-2.22 Not run
+2.22 signoff-7: whole sign-off of the route-6 partition
+------------------------------------------------------
+
+``signoff run signoff/cce_partition.toml -j 5 --record`` ran on the route-6
+partition (commit 680e889, clean checkout) for 87 minutes and ended in
+SIGNOFF FAIL. It passed lock, size, structure, design, placement, crossings,
+equiv, the bench, LVS, rtl, grid, coverage, parasitics, corners, power,
+macros, IR drop, the gate-level runs (20 of 20), DRC (3 of 3) and mutants.
+The constraint audit finished inside the 180 minutes that patience = 3
+allows. The run read the pending list of its commit. Its figures are in
+``runs/signoff.csv``, which ``--record`` wrote.
+
+===========  ======================================================================
+Check        Lines of the report
+===========  ======================================================================
+clocks,      each fails only on its pending row, under which nothing failed any
+exceptions,  more (the rows described signoff-2's audit time-out and signoff-2's
+constrained, slew misses); all else in these checks passes
+electrical
+slack        setup/func/SS: -0.002196 ns, net_save_data[597] to
+             u_save_ingress.pin_data_q[597]; 5 of 48897 endpoints miss, by 0.004365
+             ns in all (the flow's extraction read +0.8 ps)
+sdc          input_delay/func: cfg_addr[0], cfg_addr[1], cfg_addr[2] and 88 more:
+             [0, 0.38] ns against the mean clock arrival at SS (min at most 0, max
+             at least 0.4)
+===========  ======================================================================
+
+The sdc miss is commit ff9e314's own: the partition's locked limits give the
+cfg_ and idx_ inputs at least 0.4 ns of the top's side, so the 380 ps budget
+broke them. Commit 85ce3a5 reverts it, and the partition's routed repair now
+keeps 5 ps of setup in hand (commit 12b33d1), since the sign-off command read
+this partition 3.0 ps worse than the flow.
+
+An ``--only`` run of the top on the route-6 layouts (macros, grid, routing,
+ir, corners, parasitics, slack, clocks, electrical, goals and power; DRC and
+LVS left out for the memory they took in signoff-5) was stopped at 68
+minutes, when route-7 began to overwrite its inputs. Grid, power,
+parasitics and corners passed. Its other results:
+
+===========  ======================================================================
+Check        Lines of the report
+===========  ======================================================================
+slack        setup/func/SS: -0.034851 ns, net_save_data[2687] to
+             u_partition_2/net_save_data[639]; 992 of 19628 endpoints miss, by 5.77
+             ns in all. hold/func/FF and hold/shift/FF: -0.01232 ns,
+             mf_rd_resp_data[45] to u_fabric_pipe_0.rd_resp_data[557]; 3701 of
+             19624 endpoints miss, by 21.38 ns in all; at TT 25 endpoints, at SS 2
+             (net_save_data into partition 2)
+electrical   port_buffers: 1 ports meet logic with no buffer or pad between:
+             s_axi_arvalid
+===========  ======================================================================
+
+The top's hold misses at FF lie on the memory-fabric read data into partition
+0's fabric pipe as well as on the network inputs; the flow's own report
+listed the network inputs first. The top keeps no port buffers through repair
+(repair(keep_port_buffers) 0), and repair took out the one at s_axi_arvalid.
+
+2.23 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per
