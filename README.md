@@ -38,7 +38,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 0 (incremental global overflow 9 and 2 tracks) | route-6 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-6 |
-| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL, open on slack, electrical and mutants, and its constraint audit timed out (all listed); top: signoff-3 ran out of the machine's memory after an hour; signoff-4 passes lock, size, structure, design, equiv, rtl, bench, coverage, gate-level runs, placement, mutants and power, and was stopped with DRC at 190 of 931 windows | signoff-2, signoff-4 |
+| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL on route-6, with 21 checks passed (DRC, LVS, IR drop, audit, gate-level runs among them), open on slack (-2.2 ps, 5 endpoints) and the input budget since reverted, and four stale pending rows; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run without DRC and LVS finds setup -34.9 ps and hold -12.3 ps | signoff-7, signoff-5 |
 
 ## Test
 
@@ -62,18 +62,17 @@ kit is taken from the flow's platform folder.
 ## Open
 
 Misses stand in signoff/pending. The partition's whole sign-off run on
-route-3 (signoff-2) passes 19 checks, among them DRC, LVS, IR drop and the
-gate-level runs. It misses setup by 17.2 ps on input ports into the pin
-registers and the restore port's clock gate enable, and slew at the test
-enables of two clock gates (0.3675 ns against 0.32 ns), whose driver is held
-constant in functional mode and so left alone by repair. Its constraint
-audit did not finish within the time-out, so clocks, sdc, constrained and
-exceptions reported no items. The bench now catches 28 of 30 mutants at each
-level (bench-4); two survivors are not proved equivalent. At
-the top, global routing overflows by 464 tracks and the detailed router stops
-at 455 violations, most of them at the partitions' south pins. The top misses
-setup by 38.8 ps on the configuration bridge's crossing and hold by 27.1 ps
-at FF on the network inputs, whose window between SS and FF is too narrow for
-hold buffers, and its extracted clock tree has 86.2 ps of skew at SS. The
-save and restore goals of 4.0 sectors per cycle misstate the requirements,
-which accept 2 lanes.
+route-6 (signoff-7) passes 21 checks and misses setup by 2.2 ps on five
+network-input pin registers; its other failures were its own commit's input
+budget (380 ps against the locked 0.4 ns, since reverted) and pending rows
+that nothing failed under any more. At the top, the network inputs into the
+partitions leave no window between setup at SS and hold at FF for hold
+buffers (runs/README.rst, section 2.18): route-6 misses setup by 37.1 ps and
+hold by 11.1 ps in the flow, and the sign-off command's timing reads -34.9 ps
+and -12.3 ps, the hold misses also on memory-fabric read data into partition
+0's fabric pipe. Its extracted tree has 63.9 ps of skew at SS (own limit 60
+ps), and s_axi_arvalid lost its port buffer in repair. The top's whole
+sign-off has not finished: in signoff-3 and signoff-5 the sign-off command's
+own process grew past 40 GB during DRC and the kernel ended it; the router's
+own count (0 violations) stands in. The save and restore goals of 4.0
+sectors per cycle misstate the requirements, which accept 2 lanes.
