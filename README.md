@@ -17,8 +17,7 @@ doc/interface.rst, and the review table doc/design_review.rst.
 The design is **not signed off**. Both levels are routed to GDS at full size
 with no router violation (run route-6). The RTL is frozen at commit 7495368;
 the changes since (commits 0ce936c and d8e6d7e) touch simulation assertions
-only. The partition's cfg_ and idx_ input budget moved from 400 to 380 ps of
-the top's side in commit ff9e314 (doc/specification.rst, section 9.2). Figures name their run in runs/README.rst; routed timing is
+only. Figures name their run in runs/README.rst; routed timing is
 the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
