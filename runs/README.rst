@@ -72,6 +72,11 @@ route-6    680e889   cce_partition  routed        0.8       0           7.0     
 route-6    680e889   cce_top        clock tree    -69.8     -89.7       0.8     --        --       6,453 hold buffers
 route-6    680e889   cce_top        global route  -84.9     -162.5      0.8     2         --       8,147 more hold buffers
 route-6    680e889   cce_top        routed        -37.1     -9.6        -11.1   --        0        4,120 hold buffers trimmed
+route-7    12b33d1   cce_partition  global route  -43.8     -0.49       2.4     1         --
+route-7    12b33d1   cce_partition  routed        -5.1      -0.028      -2.0    --        0        33,304, 64%, reserve 339.0 ps
+route-7    12b33d1   cce_top        global route  -71.3     -168.7      -6.4    9         --
+route-7    12b33d1   cce_top        routed        -47.1     -64.3       -7.2    --        0        1,307 hold buffers trimmed
+signoff-8  12b33d1   cce_partition  sign-off      -2.8      -0.003      pass    --        --       see section 2.23
 =========  ========  =============  ============  ========  ==========  ======  ========  =======  ==============================
 
 2 Records
@@ -777,7 +782,36 @@ The top's hold misses at FF lie on the memory-fabric read data into partition
 listed the network inputs first. The top keeps no port buffers through repair
 (repair(keep_port_buffers) 0), and repair took out the one at s_axi_arvalid.
 
-2.23 Not run
+2.23 route-7 and signoff-8: the locked input budget again
+--------------------------------------------------------
+
+Route-7 is commit 12b33d1 (400 ps input budget, 5 ps of setup kept in hand
+on the routed partition) at 8 threads in a clean checkout. With the budget
+back, synthesis gives route-5's netlist again, and the partition no longer
+meets timing in the flow: setup -5.1 ps on the index write outputs, hold
+-2.0 ps after fill (+2.2 ps before it), 0 router violations, 1 track of
+overflow, 64% utilization, reserve into C4 339.0 ps. The top: setup -47.1 ps,
+hold -7.2 ps, 0 router violations, 9 tracks of overflow; extracted clock
+skew 63.6 ps at SS and 53.0 ps at TT; flat timing -67.2 ps setup at SS and
+-13.3 ps hold at FF in func. check-routed passes at both levels with the
+misses listed. Equivalence, scan and floorplan checks were not run by hand
+on route-7; CI runs them.
+
+``signoff run signoff/cce_partition.toml -j 8 --record`` (signoff-8) on the
+route-7 partition had, at the time of writing (about 25 minutes in), passed
+lock, size, structure, design, the bench, crossings, coverage, equiv, rtl,
+placement, LVS, grid, the gate-level runs (20 of 20), power, parasitics,
+electrical (13 of 13), corners, mutants and macros, with slack open on one
+endpoint:
+
+    OPEN  slack  setup/func/SS: -0.002847 ns (at least 0), cfg_wdata[13] to
+                 u_regs.access_wdata[13]$_DFFE_PP_/D; 1 of 48897 endpoints miss
+
+The hold misses of the flow's extraction are not among the sign-off
+command's. DRC, IR drop and the constraint audit had not reported when the
+session's time for runs ended.
+
+2.24 Not run
 ------------
 
 The LANES = 4 build fails its credits run and gives 3.42 restore sectors per

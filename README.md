@@ -15,29 +15,29 @@ doc/interface.rst, and the review table doc/design_review.rst.
 ## Targets and results
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation (run route-6). The RTL is frozen at commit 7495368;
+with no router violation (run route-7). The RTL is frozen at commit 7495368;
 the changes since (commits 0ce936c and d8e6d7e) touch simulation assertions
 only. Figures name their run in runs/README.rst; routed timing is
 the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | +0.8 ps setup routed, hold +7.0 ps at FF | route-6 |
-| Core clock at SS, top | 666.7 ps | -37.1 ps setup, -11.1 ps hold routed; flat -57.9 ps setup, -1.8 ps hold (route-5: -31.7 and +0.9 routed) | route-6 |
+| Core clock at SS, partition | 666.7 ps | -5.1 ps setup, -2.0 ps hold routed (flow); sign-off -2.8 ps setup on 1 endpoint, hold met (route-6 met both in the flow with a 380 ps budget that the locked limits forbid) | route-7, signoff-8 |
+| Core clock at SS, top | 666.7 ps | -47.1 ps setup, -7.2 ps hold routed; flat -67.2 ps setup, -13.3 ps hold | route-7 |
 | Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top -3.8 ps | route-6 |
 | Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
 | Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
 | Restore latency | at most 11 cycles | 11 | bench-3 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
-| Partition utilization | 63% | 63% routed | route-6 |
+| Partition utilization | 63% | 64% routed | route-7 |
 | SLVT share | at most 28% | 0.04% (partition), 0.02% (top) routed | route-6 |
-| Reserve into C4 size and mode registers | 250 ps | 351.0 ps routed (extracted; route-5 had 204.7 ps) | route-6 |
+| Reserve into C4 size and mode registers | 250 ps | 339.0 ps routed (extracted; route-5 had 204.7 ps) | route-7 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 30.0 ps over registers and SRAMs at SS, 30.8 ps slew at TT (extracted) | route-6 |
-| Clock skew, top | balanced to the partitions' insertion | 63.9 ps at SS, 55.1 ps at TT with the partitions' insertion (own limit 60 ps; SS is a listed miss) | route-6 |
-| Router violations | none | partition 0, top 0 (incremental global overflow 9 and 2 tracks) | route-6 |
+| Clock skew, top | balanced to the partitions' insertion | 63.6 ps at SS, 53.0 ps at TT with the partitions' insertion (own limit 60 ps; SS is a listed miss) | route-7 |
+| Router violations | none | partition 0, top 0 (incremental global overflow 1 and 9 tracks) | route-7 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-6 |
-| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF FAIL on route-6, with 21 checks passed (DRC, LVS, IR drop, audit, gate-level runs among them), open on slack (-2.2 ps, 5 endpoints) and the input budget since reverted, and four stale pending rows; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run without DRC and LVS finds setup -34.9 ps and hold -12.3 ps | signoff-7, signoff-5 |
+| Whole sign-off run | SIGNOFF PASS | partition: signoff-8 on route-7 passed 20 checks (LVS, gate-level runs, electrical among them) with slack open at -2.8 ps on 1 endpoint when stopped, DRC, IR and audit unreported; signoff-7 on route-6 passed 21 checks including DRC, IR and the audit; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run on route-6 without DRC and LVS found setup -34.9 ps and hold -12.3 ps | signoff-8, signoff-7, signoff-5 |
 
 ## Test
 
@@ -61,10 +61,11 @@ kit is taken from the flow's platform folder.
 ## Open
 
 Misses stand in signoff/pending. The partition's whole sign-off run on
-route-6 (signoff-7) passes 21 checks and misses setup by 2.2 ps on five
-network-input pin registers; its other failures were its own commit's input
-budget (380 ps against the locked 0.4 ns, since reverted) and pending rows
-that nothing failed under any more. At the top, the network inputs into the
+route-6 (signoff-7) passed 21 checks and missed setup by 2.2 ps; its other
+failures were its own commit's input budget (380 ps against the locked 0.4
+ns, since reverted) and stale pending rows. On route-7, with the locked
+budget, signoff-8 read setup -2.8 ps on one cfg_ input before it was
+stopped unfinished. At the top, the network inputs into the
 partitions leave no window between setup at SS and hold at FF for hold
 buffers (runs/README.rst, section 2.18): route-6 misses setup by 37.1 ps and
 hold by 11.1 ps in the flow, and the sign-off command's timing reads -34.9 ps
