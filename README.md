@@ -37,7 +37,7 @@ the flow's own extraction.
 | Router violations | none | partition 0, top 0 (incremental global overflow 1 and 9 tracks) | route-7 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
 | Equivalence of final netlists | proved | both levels equivalent | route-6 |
-| Whole sign-off run | SIGNOFF PASS | partition: signoff-8 on route-7 passed 20 checks (LVS, gate-level runs, electrical among them) with slack open at -2.8 ps on 1 endpoint when stopped, DRC, IR and audit unreported; signoff-7 on route-6 passed 21 checks including DRC, IR and the audit; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run on route-6 without DRC and LVS found setup -34.9 ps and hold -12.3 ps | signoff-8, signoff-7, signoff-5 |
+| Whole sign-off run | SIGNOFF PASS | partition: signoff-8 on route-7 passed 22 checks (DRC, LVS, IR drop, gate-level runs, electrical among them) with slack open at -2.8 ps on 1 endpoint when stopped, the constraint audit unreported; signoff-7 on route-6 passed 21 checks including DRC, IR and the audit; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run on route-6 without DRC and LVS found setup -34.9 ps and hold -12.3 ps | signoff-8, signoff-7, signoff-5 |
 
 ## Test
 
