@@ -237,11 +237,17 @@ proc route_clean {} {
 # The layout is extracted once, and the SPEF read back for every loaded
 # corner, since the extraction annotates only the first. A layout whose
 # routing stopped with violations is extracted despite its shorts.
+# The constraints are then read again: the port budgets' reference register
+# is the one nearest the mean clock arrival on the wires loaded when they are
+# read. Read before extraction, the route-7 partition's reference sat 4.1 ps
+# from the one on the extracted wires, and every input's hold slack moved by
+# that much from the routed repair's report to the final one.
 proc extract_layout {spef} {
   extract_parasitics -ext_model_file $::route(rc_rules) \
                      {*}[expr {[route_clean] ? "" : "-allow_connection_faults"}]
   write_spef $spef
   read_spef $spef
+  read_constraints
 }
 
 # Worst setup and hold slack of every loaded corner, and the worst paths
