@@ -9,6 +9,18 @@ set ::clock_tree_built 1
 open_stage 7_clock_tree
 source_hook global_route
 
+# Overflowing gcell edges in a congestion report; a missing report is an
+# error, since the router writes one on every run.
+proc congestion_count {report} {
+  if {![file exists $report]} {
+    error "global route: no congestion report $report"
+  }
+  set text [open $report]
+  set count [regexp -all {violation type:} [read $text]]
+  close $text
+  return $count
+}
+
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
@@ -47,10 +59,20 @@ hold_reserve 0
 detailed_placement
 check_placement -verbose
 
-# Cells that repair moved get their routes again
+# Cells that repair moved get their routes again. The incremental route mends
+# only the nets that changed, and left 1 track of overflow on the route-7
+# partition and 9 on the top: the whole design is then routed again, so that
+# detailed routing starts without overflow.
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt \
              {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
+if {[congestion_count $reports/congestion_incremental.rpt]} {
+  global_route -congestion_report_file $reports/congestion_final.rpt -verbose \
+               {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
+} else {
+  file copy -force $reports/congestion_incremental.rpt $reports/congestion_final.rpt
+}
+puts "global route: [congestion_count $reports/congestion_final.rpt] overflowing edges before detailed routing"
 
 estimate_parasitics -global_routing
 report_stage_timing $reports/global_route_timing.rpt $repair(paths)

@@ -148,7 +148,11 @@ set cts(hold_margin)          6
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set route(adjustment)         0.10
+# The global router keeps 5% of each layer for the detailed router. At 10%,
+# route-7 ended its global routes with 1 to 9 tracks over at single gcell
+# edges (33% and 8% of the resources used), and the detailed router left no
+# violation there.
+set route(adjustment)         0.05
 set route(allow_congestion)   0
 set route(end_iteration)      0
 set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -112,9 +112,10 @@ set repair(max_wire_length)   180
 set repair(gate_flavours)     {L SL}
 set repair(paths)             20
 set repair(wns_target)        -33.0
-# The top's port buffers feed the partitions' pins straight, and hold repair
-# must be free to pad those nets, so repair keeps its default there.
-set repair(keep_port_buffers) 0
+# Every switching port keeps its buffer through repair: with the default, the
+# route-6 top lost the buffer of s_axi_arvalid (sign-off's electrical check).
+# Hold repair still pads the nets behind the buffers.
+set repair(keep_port_buffers) 1
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -142,7 +143,11 @@ set cts(follow_flavours)      {faster BUFx4_ASAP7_75t_SL slower BUFx4_ASAP7_75t_
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set route(adjustment)         0.10
+# The global router keeps 5% of each layer for the detailed router. At 10%,
+# route-7 ended its global routes with 1 to 9 tracks over at single gcell
+# edges (33% and 8% of the resources used), and the detailed router left no
+# violation there.
+set route(adjustment)         0.05
 # Run route-2 overflowed by about 28,800 tracks at the partitions' pins and
 # at the ends of the south port strip; with the partition's pins open at its
 # edge, the side margins closed and the notch pins off the notch edge, the
