@@ -64,9 +64,9 @@ set_output_delay {*}$outside -min 0   $mf_outputs
 # Configuration bus and index, facing registers of the top
 set top_inputs  [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* idx_rd_resp_valid idx_rd_resp_record*}]
 set top_outputs [get_ports {cfg_rdata* cfg_ack idx_wr_valid idx_wr_group* idx_wr_record* idx_rd_req_valid idx_rd_req_group*}]
-set_input_delay  {*}$outside -max 400 $top_inputs
+set_input_delay  {*}$outside -max 380 $top_inputs
 set_input_delay  {*}$outside -min 0   $top_inputs
-set_output_delay {*}$outside -max 400 $top_outputs
+set_output_delay {*}$outside -max 380 $top_outputs
 set_output_delay {*}$outside -min 0   $top_outputs
 
 # Reset from the top's synchronizer. It also clears mf_link_up in the cycle in

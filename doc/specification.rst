@@ -541,7 +541,7 @@ Ports               Top delay   Top's own share                                 
 ``net_``            300         port buffer 30, 15 to 20 um of wire, 20 of offset   360
 ``mf_``             235         60 for partitions 2 and 3, which run straight to    295
                                 the notch edges (0 and 1 have the fabric pipe)
-``cfg_``, ``idx_``  registers   clock to output 130 and 270 of wire                 400
+``cfg_``, ``idx_``  registers   clock to output 130 and 250 of wire                 380
 ``rst_n``           register    the synchronizer's output; ``mf_link_up`` follows   260 (in)
                                 it in the same cycle, with 295 out and 90 inside
 ``scan_`` (func)    100         up to 200 of scan routing                           300

@@ -85,8 +85,8 @@ output_ns = [0.0, 0.295]
 [[timing.port]]
 name      = ["cfg_*", "idx_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 
 # Reset from the top's synchronizer, which also clears mf_link_up at once
 [[timing.port]]
