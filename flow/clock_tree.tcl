@@ -114,6 +114,29 @@ close $joined
 global_connect
 
 # -----------------------------------------------------------------------------
+# Clock gates clocked late on purpose
+# -----------------------------------------------------------------------------
+# A gate at the root of a large branch is clocked long before its registers,
+# which leaves its enable little time. In run route-8 the restore data gate
+# (1,024 registers) was clocked 197 ps before the mean at SS, and its enable,
+# net_restore_ready through three cells, missed by 8.5 ps, while its
+# registers' paths had 19.8 ps of setup (to the ports) and 26.1 ps of hold in
+# hand. Each gate listed in cts(late_gates) gets a buffer in front of its
+# clock pin, which moves it and its branch later by that buffer's delay.
+if {[info exists cts(late_gates)]} {
+  foreach {gate master} $cts(late_gates) {
+    set pin [get_pins -quiet $gate/CLK]
+    if {![llength $pin]} {
+      error "clock tree: no clock gate $gate"
+    }
+    set buffer [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name late_gate_buffer \
+                              -net_name late_gate_net]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    puts "clock tree: $gate clocked behind [get_full_name $buffer] ($master)"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Timing on the tree
 # -----------------------------------------------------------------------------
 # The port budgets follow the tree, so the constraints are read again.

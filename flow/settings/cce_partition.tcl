@@ -141,6 +141,8 @@ set cts(cluster_size)         24
 set cts(cluster_diameter)     40
 set cts(max_skew)             20
 set cts(buffer_distance)      60
+# The restore data gate is clocked one buffer later (clock_tree.tcl).
+set cts(late_gates)           {u_restore_egress.u_data_gate.u_icg BUFx4f_ASAP7_75t_L}
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
