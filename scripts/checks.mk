@@ -16,7 +16,7 @@ CORNER        ?= SS
 # The report of a check is its log without the tool's notes on files read.
 CHECK_REPORT  := grep -v -E '^(read |wrote |generated-by|\[INFO )'
 
-.PHONY: vt-share clock-report flat-timing
+.PHONY: vt-share clock-report flat-timing clock-arrivals
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -78,3 +78,39 @@ flat-timing: $(FLAT_INPUTS_$(FLAT_VIEWS))
 	    $(FLAT_ENV_$(FLAT_VIEWS)) CLOCKS=$(FLAT_CLOCKS) \
 	    $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$(MODE)_$(CORNER).log 2>&1; \
 	status=$$?; $(CHECK_REPORT) $(FLAT_DIR)/flat_$(MODE)_$(CORNER).log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock arrivals of the network pin registers
+# -----------------------------------------------------------------------------
+# Read on the final netlists and extracted parasitics of both levels in
+# ARRIVAL_BUILD, flat and as the top sees the partition's views, one corner
+# a session. Each corner after the first is set against the first.
+ARRIVAL_BUILD   ?= $(BUILD)
+ARRIVAL_DIR     ?= $(CHECKS_DIR)/clock_arrivals
+ARRIVAL_CORNERS ?= SS FF
+ARRIVAL_VIEWS   ?= flat views
+ARRIVAL_ENV_flat  := TOP_NETLIST=$(ARRIVAL_BUILD)/cce_top/final.v PARTITION_NETLIST=$(ARRIVAL_BUILD)/cce_partition/final.v \
+                     TOP_SPEF=$(ARRIVAL_BUILD)/cce_top/final.spef PARTITION_SPEF=$(ARRIVAL_BUILD)/cce_partition/final.spef
+ARRIVAL_ENV_views := TOP_SPEF=$(ARRIVAL_BUILD)/cce_top/final.spef
+
+clock-arrivals:
+	mkdir -p $(ARRIVAL_DIR)
+	@status=0; \
+	for view in $(ARRIVAL_VIEWS); do \
+	    first=; \
+	    for corner in $(ARRIVAL_CORNERS); do \
+	        log=$(ARRIVAL_DIR)/arrivals_$${view}_$$corner.log; \
+	        compare=$${first:+$(ARRIVAL_DIR)/arrivals_$${view}_$$first.txt}; \
+	        case $$view in \
+	            flat)  inputs="$(ARRIVAL_ENV_flat)" ;; \
+	            views) inputs="$(ARRIVAL_ENV_views)" ;; \
+	            *)     echo "ERROR: ARRIVAL_VIEWS holds flat or views, not $$view"; exit 1 ;; \
+	        esac; \
+	        env LEVEL=cce_top BUILD_DIR=$(ARRIVAL_BUILD)/cce_top CORNER=$$corner MODE=func ARRIVAL_VIEW=$$view \
+	            ARRIVAL_DIR=$(ARRIVAL_DIR) ARRIVAL_COMPARE=$$compare $$inputs \
+	            $(PNR) $(PNR_FLAGS) scripts/clock_arrivals.tcl > $$log 2>&1 || status=1; \
+	        $(CHECK_REPORT) $$log; \
+	        [ $$status -eq 0 ] || exit 1; \
+	        first=$${first:-$$corner}; \
+	    done; \
+	done
