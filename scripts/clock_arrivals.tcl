@@ -557,10 +557,28 @@ foreach partition $partitions {
 # -----------------------------------------------------------------------------
 # Stage table
 # -----------------------------------------------------------------------------
-# Mean stages and delays over each copy's pin registers, and for the
-# reference pin, by part and kind of stage.
+# Mean stages and delays over each copy's pin registers, the reference pin
+# and the top's own registers, by part and kind of stage.
 lassign [branch_means [list $reference]] reference_means reference_masters
 dict set branches reference [list $reference_means $reference_masters]
+lassign [branch_means $top_registers] top_means top_masters
+dict set branches "top registers" [list $top_means $top_masters]
+
+# Every sink shares the stages up to the first buffer with more than one
+# load.
+set trunk_cells 0
+set trunk_end   0.0
+foreach stage [clock_stages [lindex $top_registers 0]] {
+  lassign $stage inst input driver load
+  if {$inst ne "" && [fanout $driver] > 1} {
+    set trunk_end [nominal $input]
+    break
+  }
+  if {$inst ne ""} { incr trunk_cells }
+}
+figure "common trunk" $trunk_end
+puts [format "\nCommon trunk from the clock port to the first split: %d buffers of one load, %.1f ps (derates off)" \
+        $trunk_cells $trunk_end]
 
 puts "\nClock path stages, derates off: mean stages and their cell delay (ps) by kind, then the"
 puts "buffers' cells and wires (the port stage is its driver and wire, counted in neither)"
