@@ -83,8 +83,25 @@ switch -- $view {
   }
 }
 
+# The reference pin of the port budgets, as the constraints chose it
+proc reference_pin {} {
+  if {[info exists ::core_outside] && [set at [lsearch $::core_outside -reference_pin]] >= 0} {
+    return [get_full_name [lindex $::core_outside [expr {$at + 1}]]]
+  }
+  fail "the constraints give the network ports no reference pin (core_outside)"
+}
+
+# The constraints choose the reference pin from the arrivals known when they
+# are read, which were those before the parasitics. They are read again, as
+# the sign-off command reads them after its parasitics.
+set first_reference [reference_pin]
+read_sdc [expr {$view eq "flat" ? $sdc : $design(sdc)}]
+set_propagated_clock [all_clocks]
+set reference [reference_pin]
+
 puts "Clock arrivals of the network pin registers, $view view, corner $corner"
 puts "  from $source_text"
+puts "  reference pin $reference, $first_reference before the parasitics"
 
 # -----------------------------------------------------------------------------
 # Pins and registers
@@ -203,15 +220,6 @@ foreach clock_pin [all_registers -clock clk -rise_clock clk -edge_triggered -clo
 }
 if {![llength $top_registers]} {
   fail "no register of the top's own on clk"
-}
-
-# The reference pin of the port budgets, as the constraints chose it
-set reference ""
-if {[info exists ::core_outside] && [set at [lsearch $::core_outside -reference_pin]] >= 0} {
-  set reference [get_full_name [lindex $::core_outside [expr {$at + 1}]]]
-}
-if {$reference eq ""} {
-  fail "the constraints give the network ports no reference pin (core_outside)"
 }
 
 # -----------------------------------------------------------------------------
