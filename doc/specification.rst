@@ -467,7 +467,9 @@ from the partition's in section 8.1. The four partitions stand side by
 side along the south edge with 10 um channels that hold no cells. Network
 ports lie on the south edge under their partitions, behind a 15 um strip of
 port buffers. Memory-fabric ports lie on the two notch edges and AXI4-Lite
-ports on the west edge. Partitions 0 and 1 are mirrored (MY), so that every
+ports on the west edge. The core clock enters at the foot of the notch, the
+point of the edge nearest the four partitions' clock pins, and its trunk
+buffers stand 150 um apart. Partitions 0 and 1 are mirrored (MY), so that every
 partition has its control corner nearest the centre. The west arm holds the
 index bank pairs beside their partitions' control corners, the AXI4-Lite
 slave, the configuration bus and the fabric pipes.

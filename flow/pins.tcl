@@ -206,6 +206,14 @@ if {$level eq "cce_top"} {
   # Partitions under the notch drain north to its south edge in their own pin
   # order. Those under the west arm turn east to its west edge, the westmost
   # pin highest, so that the routes do not cross.
+  # The core clock enters at the foot of the notch, the point of the die edge
+  # nearest the four partitions' clock pins. From the west edge, route-7's
+  # tree reached every sink through a trunk of nine single-load buffers
+  # (263 ps at SS), whose 5% derate the port budgets pay at both ends.
+  set clock_from [expr {$notch_x + $keepout}]
+  place_pin_row [ports_matching $pins(notch_clock)] $pins(edge_layer) notch_south $clock_from \
+                [expr {$clock_from + $pins(clock_span)}]
+
   set fabric {}
   foreach name [ports_matching {mf_*}] {
     dict lappend fabric [lindex [owner $name] 0] [list $name [partition_pin_x $name]]
@@ -213,7 +221,7 @@ if {$level eq "cce_top"} {
   foreach partition $pins(south_notch) {
     set names [lmap pin [lsort -real -index 1 [dict get $fabric $partition]] { lindex $pin 0 }]
     set x     [dict get $part_x $partition]
-    set from  [expr {max($x, $notch_x + $keepout)}]
+    set from  [expr {max($x, $clock_from + $pins(clock_span))}]
     set to    [expr {min($x + $part_width, $die_width - $keepout)}]
     place_pin_row [dict get $scan_ports $partition] $pins(edge_layer) notch_south $from [expr {$from + $scan_length}]
     place_pin_row $names $pins(edge_layer) notch_south [expr {$from + $scan_length + 1}] $to

@@ -54,7 +54,9 @@ set pins(notch_gap)           0.080
 set pins(south_notch)         {u_partition_2 u_partition_3}
 set pins(west_notch)          {u_partition_1 u_partition_0}
 set pins(axi)                 {s_axi_*}
-set pins(west)                {clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
+set pins(west)                {axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
+set pins(notch_clock)         {clk}
+set pins(clock_span)          1.0
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -127,7 +129,11 @@ set cts(buffers)              {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
 set cts(cluster_size)         24
 set cts(cluster_diameter)     40
 set cts(max_skew)             20
-set cts(buffer_distance)      60
+# Trunk buffers stand 150 um apart. At 60 um, route-7's trunk was a chain of
+# single-load buffers; with the clock at the notch, a trial on route-7's
+# placement reached the partitions' clock pins at 206 to 222 ps at SS (was
+# 508 to 511) and the registers' mean at 603.5 ps (was 909.5).
+set cts(buffer_distance)      150
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
