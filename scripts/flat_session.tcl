@@ -107,3 +107,11 @@ read_spef $top_spef
 foreach partition $partitions {
   read_spef -path $partition $partition_spef
 }
+
+# The port budgets' reference register is picked on the wires loaded when the
+# constraints are read, so they are read again on the extracted ones, as
+# sign-off reads them.
+read_sdc $sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
