@@ -57,6 +57,16 @@ def main():
         if unrouted and not listed:
             faults.append(f"{unrouted} unrouted nets, not listed as {args.level}_routed_unrouted")
 
+        # Global overflow that detailed routing started with
+        congestion = reports / "congestion_final.rpt"
+        overflow = congestion.read_text().count("violation type:")
+        key = f"{args.level}_route_overflow"
+        listed = key in keys
+        print(f"gcell edges over capacity before detailed routing: {overflow}"
+              f"{' (listed as ' + key + ')' if overflow and listed else ''}")
+        if overflow and not listed:
+            faults.append(f"{overflow} gcell edges over capacity, not listed as {key}")
+
         # Slack on the extracted layout, unless the pending list names the miss
         timing = (reports / "final_timing.rpt").read_text()
         for kind in ("setup", "hold"):
