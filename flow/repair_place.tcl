@@ -17,6 +17,35 @@ set block [ord::get_db_block]
 # are held by case analysis in the functional constraints, so their nets are
 # buffered only where the hook asks for it.
 buffer_ports -inputs -outputs
+
+# Port buffers that meet logic of this level, not only a partition's pin,
+# are held against removal where the level asks for it: the route-6 top lost
+# the buffer of s_axi_arvalid. At the top the buffers of ports that run
+# straight to a partition stay free, since with all of them kept the south
+# strip held only 8,029 of 11,917 and the rest were legalized north of the
+# partitions (route-9's first top run).
+if {[info exists repair(hold_logic_port_buffers)] && $repair(hold_logic_port_buffers)} {
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set pin    [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+      set beyond [[$buffer findITerm $pin] getNet]
+      if {$beyond eq "NULL"} continue
+      foreach other [$beyond getITerms] {
+        if {[$other getInst] ne $buffer && ![[[$other getInst] getMaster] isBlock]} {
+          set_dont_touch [get_cells [$buffer getName]]
+          incr held
+          break
+        }
+      }
+    }
+  }
+  puts "repair: $held port buffers that meet logic held"
+}
 estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin) \
               -max_wire_length $repair(max_wire_length) {*}[tool_options repair_design]

@@ -114,10 +114,11 @@ set repair(max_wire_length)   180
 set repair(gate_flavours)     {L SL}
 set repair(paths)             20
 set repair(wns_target)        -33.0
-# Every switching port keeps its buffer through repair: with the default, the
-# route-6 top lost the buffer of s_axi_arvalid (sign-off's electrical check).
-# Hold repair still pads the nets behind the buffers.
-set repair(keep_port_buffers) 1
+# The port buffers that feed the top's own logic are held (repair_place.tcl),
+# the others stay free: the south strip holds only part of the network port
+# buffers at the size that repair gives them.
+set repair(keep_port_buffers) 0
+set repair(hold_logic_port_buffers) 1
 
 # -----------------------------------------------------------------------------
 # Clock tree
