@@ -202,6 +202,7 @@ report_clock_latency > $reports/clock_latency.rpt
 hold_reserve 1
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 hold_reserve 0
+clear_notch
 detailed_placement
 check_placement -verbose
 

@@ -268,6 +268,48 @@ proc save_stage {name} {
 }
 
 # -----------------------------------------------------------------------------
+# Cells in the notch
+# -----------------------------------------------------------------------------
+# Placement and repair can leave a cell in the notch of an L-shaped die, away
+# from every row. Where the nearest legal site lies beyond the legalizer's
+# local search, it legalizes the whole design at once: in the first top run of
+# route-9 one buffer 34.8 um from a row sent 6,533 cells up to 244 um away,
+# the network port buffers of the south strip among them. Each cell that
+# overlaps the notch is moved to the nearest core edge beside it first.
+proc clear_notch {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set notch {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch $point
+    }
+  }
+  if {![llength $notch]} {
+    return
+  }
+  lassign $notch notch_x notch_y
+  set margin [expr {round($::floorplan(margin) * [$block getDbUnitsPerMicron])}]
+  set moved  0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} continue
+    lassign [$inst getLocation] x y
+    set dx [expr {[$box xMax] - ($notch_x - $margin)}]
+    set dy [expr {[$box yMax] - ($notch_y - $margin)}]
+    if {$dx < $dy} {
+      $inst setLocation [expr {$x - $dx}] $y
+    } else {
+      $inst setLocation $x [expr {$y - $dy}]
+    }
+    incr moved
+  }
+  puts "notch: $moved cells moved to its edges"
+}
+
+# -----------------------------------------------------------------------------
 # Clock latency
 # -----------------------------------------------------------------------------
 # Mean latency of a clock's registers, macros left out: the latest arrival

@@ -56,6 +56,7 @@ if {[info exists repair(held_ports)]} {
 hold_reserve 1
 repair_timing -setup -hold -hold_margin $cts(hold_margin)
 hold_reserve 0
+clear_notch
 detailed_placement
 check_placement -verbose
 

@@ -20,10 +20,7 @@ buffer_ports -inputs -outputs
 
 # Port buffers that meet logic of this level, not only a partition's pin,
 # are held against removal where the level asks for it: the route-6 top lost
-# the buffer of s_axi_arvalid. At the top the buffers of ports that run
-# straight to a partition stay free, since with all of them kept the south
-# strip held only 8,029 of 11,917 and the rest were legalized north of the
-# partitions (route-9's first top run).
+# the buffer of s_axi_arvalid.
 if {[info exists repair(hold_logic_port_buffers)] && $repair(hold_logic_port_buffers)} {
   set held 0
   foreach bterm [$block getBTerms] {
@@ -72,6 +69,7 @@ if {$loop ne "NULL"} {
 # -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------
+clear_notch
 detailed_placement
 check_placement -verbose
 

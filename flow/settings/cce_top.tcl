@@ -114,9 +114,9 @@ set repair(max_wire_length)   180
 set repair(gate_flavours)     {L SL}
 set repair(paths)             20
 set repair(wns_target)        -33.0
-# The port buffers that feed the top's own logic are held (repair_place.tcl),
-# the others stay free: the south strip holds only part of the network port
-# buffers at the size that repair gives them.
+# The port buffers that feed the top's own logic are held (repair_place.tcl).
+# Those of ports that run straight to a partition pin stay free for repair,
+# which pads the network inputs with hold buffers.
 set repair(keep_port_buffers) 0
 set repair(hold_logic_port_buffers) 1
 
