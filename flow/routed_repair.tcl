@@ -24,8 +24,10 @@ report_stage_timing $reports/routed_timing_before.rpt $repair(paths)
 # the same path missed setup at SS by 84.3 ps: on the global routes'
 # estimates the partition's clock pin stood 135 ps after the launching
 # register at FF, and 167 ps once extracted.
-# On each path that misses setup, hold buffers are taken out while the hold
-# slack through them, less their fast-corner delay, stays above the margin.
+# On each path whose setup slack is under repair(trim_setup_below), or that
+# misses setup where the level gives none, hold buffers are taken out while
+# the hold slack through them, less their fast-corner delay, stays above the
+# margin.
 # The nets that they joined are routed again; the repair rounds that follow
 # mend any hold that the estimate of a removal missed.
 proc hold_buffer_delay {inst} {
@@ -43,13 +45,13 @@ proc hold_buffer_delay {inst} {
   return $delay
 }
 
-proc trim_hold_buffers {margin report} {
+proc trim_hold_buffers {margin below report} {
   set block [ord::get_db_block]
   set out [open $report w]
   set taken {}
   set seen [dict create]
   set nets {}
-  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $below]
   foreach end $ends {
     set chain {}
     foreach point [get_property $end points] {
@@ -87,7 +89,7 @@ proc trim_hold_buffers {margin report} {
         [$inst getName] [get_full_name [get_property $end endpoint]] $setup $delay [expr {$budget + $margin}]]
     }
   }
-  puts $out "[llength $taken] hold buffers taken out of [llength $ends] ends that miss setup"
+  puts $out "[llength $taken] hold buffers taken out of [llength $ends] ends under $below ps of setup slack"
   close $out
   if {![llength $taken]} {
     return 0
@@ -108,7 +110,8 @@ proc trim_hold_buffers {margin report} {
 }
 
 if {[route_clean]} {
-  set trimmed [trim_hold_buffers $cts(hold_margin) $reports/hold_trim.rpt]
+  set below   [expr {[info exists repair(trim_setup_below)] ? $repair(trim_setup_below) : 0.0}]
+  set trimmed [trim_hold_buffers $cts(hold_margin) $below $reports/hold_trim.rpt]
   if {$trimmed} {
     extract_layout $build_dir/routed.spef
     report_stage_timing $reports/routed_timing_trimmed.rpt $repair(paths)

@@ -116,6 +116,11 @@ set repair(gate_flavours)     {L SL}
 # sign-off command read the route-6 partition 3.0 ps worse than the flow's
 # extraction (-2.2 ps against +0.8 ps, run signoff-7).
 set repair(routed_setup_margin) 5
+# Hold buffers come out of paths with less than 10 ps of setup slack while
+# their hold allows: the sign-off command read route-9's worst input 4.7 ps
+# worse than the flow (-0.6 ps on net_save_data[398], which had 34.6 ps of
+# hold at FF behind two hold buffers).
+set repair(trim_setup_below)  10
 # The raw-fallback change needs 250 ps of setup slack into the C4 size and
 # mode registers and their centre copies (specification, section 4.2). Repair
 # keeps 280 ps there, 30 ps for the wires and tree still to come: route-5,
