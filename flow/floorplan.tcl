@@ -96,6 +96,12 @@ if {$level eq "cce_partition"} {
   set core_width  [to_grid $core_width $site_width]
   set core_height [to_grid [expr {$core_area / $core_width}] $row_height]
 
+  # A frozen outline stands in for the one derived from the netlist, so that
+  # the top's straps, pins and channels stay where they were planned.
+  if {[info exists floorplan(core_size)]} {
+    lassign $floorplan(core_size) core_width core_height
+  }
+
   # M5 tracks are symmetric about the centre when the width is 0.024 + k x 0.048,
   # so mirrored copies at the top keep their pins on track.
   set margin      $floorplan(margin)

@@ -29,6 +29,10 @@ set floorplan(cell_growth)    1.15
 set floorplan(tap_share)      0.008
 set floorplan(aspect)         0.97
 set floorplan(margin)         2.16
+# The outline is frozen at route-7's 236.232 x 229.230 um die. Derived anew
+# from route-9's netlist it came out 0.192 um narrower, and the top's M6 to M7
+# vias then stood 336 times too close at partition 1's west edge.
+set floorplan(core_size)      {231.876 224.910}
 set floorplan(fabric_strip)   19.98
 # A pin channel takes the hold buffers of two banks' 138 inputs, about five
 # each, beside the read data registers.
