@@ -128,6 +128,32 @@ if {[route_clean]} {
 # gate takes the faster flavours of the same footprint in turn
 # (repair(gate_flavours)), which needs no new routing, and keeps a flavour
 # only where the design's worst setup and hold slack both stay or gain.
+# Where the enable still misses, the cells of its worst path take them too:
+# on route-10 the SLVT gate's enable still missed by 5.8 ps.
+proc try_flavours {inst flavours enable slack} {
+  set master [$inst getMaster]
+  foreach flavour $flavours {
+    set faster [regsub {_[A-Z]+$} [$master getName] "_$flavour"]
+    if {$faster eq [$master getName]} continue
+    set other [[ord::get_db] findMaster $faster]
+    if {$other eq "NULL"} {
+      error "routed repair: no master $faster"
+    }
+    set setup [worst_slack -max]
+    set hold  [worst_slack -min]
+    set old   [$inst getMaster]
+    $inst swapMaster $other
+    set now [get_property $enable slack_max]
+    if {$now <= $slack || [worst_slack -max] < $setup || [worst_slack -min] < min($hold, 0.0)} {
+      $inst swapMaster $old
+      continue
+    }
+    set slack $now
+    if {$slack >= 0} break
+  }
+  return $slack
+}
+
 proc swap_gate_flavours {flavours report} {
   set block [ord::get_db_block]
   set out [open $report w]
@@ -137,27 +163,29 @@ proc swap_gate_flavours {flavours report} {
     set enable [get_pins [$inst getName]/ENA]
     set slack [get_property $enable slack_max]
     if {![string is double -strict $slack] || $slack >= 0} continue
-    set start $slack
-    foreach flavour $flavours {
-      set faster [regsub {_[A-Z]+$} [$master getName] "_$flavour"]
-      set other [[ord::get_db] findMaster $faster]
-      if {$other eq "NULL"} {
-        error "routed repair: no master $faster"
+    set start [set slack]
+    set slack [try_flavours $inst $flavours $enable $slack]
+    set swapped {}
+    if {$slack < 0} {
+      set path [lindex [find_timing_paths -path_delay max -to $enable] 0]
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$cell eq "NULL" || $cell eq $inst || [[$cell getMaster] isBlock]} continue
+        set before $slack
+        set slack [try_flavours $cell $flavours $enable $slack]
+        if {$slack > $before} {
+          lappend swapped "[$cell getName] [[$cell getMaster] getName]"
+        }
+        if {$slack >= 0} break
       }
-      set setup [worst_slack -max]
-      set hold  [worst_slack -min]
-      set old   [$inst getMaster]
-      $inst swapMaster $other
-      set now [get_property $enable slack_max]
-      if {$now <= $slack || [worst_slack -max] < $setup || [worst_slack -min] < min($hold, 0.0)} {
-        $inst swapMaster $old
-        continue
-      }
-      set slack $now
-      if {$slack >= 0} break
     }
     puts $out [format "%s: enable slack %.1f ps to %.1f ps, %s" [$inst getName] $start $slack \
                  [[$inst getMaster] getName]]
+    foreach entry $swapped {
+      puts $out "  on its enable path: $entry"
+    }
   }
   close $out
 }
