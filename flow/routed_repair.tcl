@@ -130,7 +130,7 @@ if {[route_clean]} {
 # only where the design's worst setup and hold slack both stay or gain.
 # Where the enable still misses, the cells of its worst path take them too:
 # on route-10 the SLVT gate's enable still missed by 5.8 ps.
-proc try_flavours {inst flavours enable slack} {
+proc try_flavours {inst flavours enable slack {hold_floor 0.0}} {
   set master [$inst getMaster]
   foreach flavour $flavours {
     set faster [regsub {_[A-Z]+$} [$master getName] "_$flavour"]
@@ -144,7 +144,7 @@ proc try_flavours {inst flavours enable slack} {
     set old   [$inst getMaster]
     $inst swapMaster $other
     set now [get_property $enable slack_max]
-    if {$now <= $slack || [worst_slack -max] < $setup || [worst_slack -min] < min($hold, 0.0)} {
+    if {$now <= $slack || [worst_slack -max] < $setup || [worst_slack -min] < min($hold, $hold_floor)} {
       $inst swapMaster $old
       continue
     }
@@ -196,6 +196,46 @@ if {[info exists repair(gate_flavours)]} {
 hold_reserve 1
 source_hook routed_repair
 hold_reserve 0
+
+# -----------------------------------------------------------------------------
+# Paths under the setup margin
+# -----------------------------------------------------------------------------
+# The repair rounds stop short of their margin, and the sign-off command's own
+# extraction read route-9's worst path 4.7 ps worse than the flow. The cells
+# on each path that still has less than repair(routed_setup_margin) take the
+# faster flavours of repair(gate_flavours), from the endpoint back, each kept
+# only where worst setup stays and hold stays above the hold margin.
+proc speed_up_paths {flavours margin hold_margin report} {
+  set block [ord::get_db_block]
+  set out   [open $report w]
+  set ends  [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  set count 0
+  foreach path $ends {
+    set end   [get_property $path endpoint]
+    set slack [get_property $end slack_max]
+    set start $slack
+    foreach point [lreverse [get_property $path points]] {
+      if {$slack >= $margin} break
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$cell eq "NULL" || [[$cell getMaster] isBlock]} continue
+      set before $slack
+      set slack [try_flavours $cell $flavours $end $slack $hold_margin]
+      if {$slack > $before} {
+        incr count
+      }
+    }
+    puts $out [format "%s: setup slack %.1f ps to %.1f ps" [get_full_name $end] $start $slack]
+  }
+  puts $out "$count cells took a faster flavour on [llength $ends] paths under $margin ps"
+  close $out
+}
+
+if {[info exists repair(gate_flavours)] && [info exists repair(routed_setup_margin)]} {
+  extract_layout $build_dir/routed.spef
+  speed_up_paths $repair(gate_flavours) $repair(routed_setup_margin) $cts(hold_margin) $reports/path_flavours.rpt
+}
 
 # -----------------------------------------------------------------------------
 # Clocks timed together, on the extracted layout

@@ -118,8 +118,9 @@ set repair(max_wire_length)   180
 set repair(gate_flavours)     {L SL}
 # Setup slack that the repair rounds on the routed layout keep in hand: the
 # sign-off command read the route-6 partition 3.0 ps worse than the flow's
-# extraction (-2.2 ps against +0.8 ps, run signoff-7).
-set repair(routed_setup_margin) 5
+# extraction (-2.2 ps against +0.8 ps, run signoff-7) and route-9's 4.7 ps
+# worse (signoff-9). Paths still under it take faster flavours.
+set repair(routed_setup_margin) 8
 # Hold buffers come out of paths with less than 10 ps of setup slack while
 # their hold allows: the sign-off command read route-9's worst input 4.7 ps
 # worse than the flow (-0.6 ps on net_save_data[398], which had 34.6 ps of
