@@ -516,6 +516,8 @@ if {$level eq "cce_top"} {
       set ok [expr {$edge eq "notch_south" && $layer eq $pins(edge_layer) && $x >= $px0 - 0.01 && $x <= $px1 + 0.01}]
     } elseif {[string match mf_* $name] && $owner in $pins(west_notch)} {
       set ok [expr {$edge eq "notch_west" && $layer in $pins(side_layers)}]
+    } elseif {[info exists pins(notch_clock)] && [matches_any $name $pins(notch_clock)]} {
+      set ok [expr {$edge eq "notch_south" && $layer eq $pins(edge_layer)}]
     } elseif {[matches_any $name $pins(axi)] || [matches_any $name $pins(west)]} {
       set ok [expr {$edge eq "west" && $layer in $pins(side_layers)}]
     } else {
