@@ -10,7 +10,7 @@ again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 port. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, and the review table doc/design_review.rst.
 
-![Routed partition (run route-6)](runs/cce_partition_routed.png)
+![Routed partition (run route-10)](runs/cce_partition_routed.png)
 
 ## Targets and results
 
