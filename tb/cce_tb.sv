@@ -1867,6 +1867,31 @@ module cce_tb;
     wait_credits(k, FULL_CREDITS, 400);
   endtask
 
+  // Slow fill: after the first 16 lines the read responses come more slowly
+  // than the restore takes rows, so the restore waits for the fabric at
+  // every group. One to four zero groups ahead of the RAW groups put each
+  // RAW group across two rows at a phase of its own on each partition, so
+  // that every RAW group waits for the second of its rows.
+  localparam int SLOW_FILL_LATENCY = 40;
+  localparam int SLOW_FILL_GROUPS  = 16;
+
+  task automatic slow_fill_on(int k);
+    group_t    groups[$];
+    bit [33:0] base;
+
+    set_fast(k);
+    hub[k].set_timing(0, 2, 1, 2, 0, 2);
+    for (int index = 0; index <= k; index++) begin
+      groups.push_back('0);
+    end
+    groups = {groups, raw_groups(SLOW_FILL_GROUPS)};
+    base = random_base();
+    save_stream_on(k, base, groups, 1);
+    hub[k].set_timing(0, 2, SLOW_FILL_LATENCY, SLOW_FILL_LATENCY, 0, 2);
+    restore_stream_on(k, base, save_stream[k]);
+    wait_credits(k, FULL_CREDITS, 400);
+  endtask
+
   task automatic run_credits();
     group_t    groups [PARTS][$];
     bit [33:0] base [PARTS];
@@ -1926,6 +1951,14 @@ module cce_tb;
         wait_credits(k, FULL_CREDITS, 400);
       end
     end
+
+    // Restores that wait for rows from a slow fabric
+    fork
+      slow_fill_on(0);
+      slow_fill_on(1);
+      slow_fill_on(2);
+      slow_fill_on(3);
+    join
 
     // Ring backlog on every partition
     fork
