@@ -1644,8 +1644,11 @@ module cce_tb;
   // falls with a beat offered. The rows then leave the ring in order. The
   // drain must not stand idle with credits in hand while rows wait in the
   // ring. More rows inside the partition than its pipeline, port register
-  // and window can hold means that some are in the ring.
+  // and window can hold means that some are in the ring. The stream ends in
+  // coded groups, so that the hold also stops groups whose fields are in
+  // the lanes' stages.
   localparam int BACKLOG_GROUPS      = 320;
+  localparam int BACKLOG_CODED       = 64;
   localparam int BACKLOG_CREDIT_WAIT = 800;
   localparam int BACKLOG_MIN_STALL   = 100;
   localparam int BACKLOG_OUTSIDE     = 16;
@@ -1659,10 +1662,28 @@ module cce_tb;
     int        longest_idle;
     bit        saving;
     bit        watching;
+    int        rows_in;
+    ref_stream stream;
+    data_generator generator;
 
     set_fast(k);
     hub[k].set_timing(BACKLOG_CREDIT_WAIT, BACKLOG_CREDIT_WAIT, 1, 2, 0, 2);
-    groups = raw_groups(BACKLOG_GROUPS);
+    groups = raw_groups(BACKLOG_GROUPS - BACKLOG_CODED);
+
+    // DELTA groups against the last RAW group and each other
+    generator = new();
+    for (int kind = 0; kind < KIND_COUNT; kind++) begin
+      generator.weight[kind] = 0;
+    end
+    generator.weight[KIND_DELTA4] = 1;
+    generator.weight[KIND_DELTA8] = 2;
+    generator.weight[KIND_DELTA16] = 1;
+    for (int position = 0; position < SECTORS; position++) begin
+      generator.previous[position] = sector_of(groups[groups.size() - 1], position);
+    end
+    for (int index = 0; index < BACKLOG_CODED; index++) begin
+      groups.push_back(generator.next_group());
+    end
     base = random_base();
     idle_cycles = 0;
     longest_idle = 0;
@@ -1681,8 +1702,19 @@ module cce_tb;
       end
       while (saving) begin
         @(posedge clk);
+
+        // Complete rows of the groups accepted so far
+        rows_in = 0;
+        if (watching) begin
+          stream = save_stream[k];
+          if (source[k].accepted >= stream.group_count()) begin
+            rows_in = stream.unit_count() / ROW_UNITS;
+          end else begin
+            rows_in = record_start(stream.records[source[k].accepted]) / ROW_UNITS;
+          end
+        end
         if (watching && hub[k].write_held >= 2 && mf_wr_valid[k] !== 1'b1
-            && source[k].accepted - hub[k].write_log.size() / 2 > BACKLOG_OUTSIDE) begin
+            && rows_in - hub[k].write_log.size() / 2 > BACKLOG_OUTSIDE) begin
           idle_cycles++;
         end else begin
           idle_cycles = 0;
