@@ -14,30 +14,32 @@ doc/interface.rst, and the review table doc/design_review.rst.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-with no router violation (run route-7). The RTL is frozen at commit 7495368;
-the changes since (commits 0ce936c and d8e6d7e) touch simulation assertions
-only. Figures name their run in runs/README.rst; routed timing is
+The partition is **signed off** (SIGNOFF PASS, run signoff-10 on route-10); the top and so the design are **not**. Both levels are routed to GDS at full size
+with no router violation (partition route-10, top route-11a). The RTL is
+frozen at commit 7495368; the changes since touch the bench and simulation
+assertions only. Figures name their run in runs/README.rst; routed timing is
 the flow's own extraction.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | -5.1 ps setup, -2.0 ps hold routed (flow); sign-off -2.8 ps setup on 1 endpoint, hold met (route-6 met both in the flow with a 380 ps budget that the locked limits forbid) | route-7, signoff-8 |
-| Core clock at SS, top | 666.7 ps | -47.1 ps setup, -7.2 ps hold routed; flat -67.2 ps setup, -13.3 ps hold | route-7 |
-| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top -3.8 ps | route-6 |
-| Save throughput | 4 sectors per cycle (2 to 4 lanes accepted) | 2.00 at LANES = 2 | bench-3 |
-| Restore throughput | 4 sectors per cycle | 2.00 at LANES = 2 (3.42 at LANES = 4, a listed miss) | bench-3 |
-| Restore latency | at most 11 cycles | 11 | bench-3 |
+| Core clock at SS, partition | 666.7 ps | +7.4 ps setup, +6.2 ps hold routed (flow) | route-10 |
+| Core clock at SS, top | 666.7 ps | -21.8 ps setup (restore data outputs), +5.6 ps hold routed; flat -43.7 ps setup (save inputs), +6.8 ps hold in both modes | route-11a |
+| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top 0.0 ps | route-10, route-11a |
+| Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2 | goals-1 |
+| Restore throughput | 2 sectors per cycle | 2 (3.42 at LANES = 4, a listed miss) | goals-1 |
+| Restore latency | at most 11 cycles | 11 | goals-1 |
+| Die area | partition at most 54,300 um2, top at most 461,500 um2 | 54,151 um2 (frozen outline), 460,475 um2 | route-10, goals-1 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
-| Partition utilization | 63% | 64% routed | route-7 |
-| SLVT share | at most 28% | 0.04% (partition), 0.02% (top) routed | route-6 |
-| Reserve into C4 size and mode registers | 250 ps | 339.0 ps routed (extracted; route-5 had 204.7 ps) | route-7 |
-| Clock skew, partition | balanced, slew within 60 ps at TT | 30.0 ps over registers and SRAMs at SS, 30.8 ps slew at TT (extracted) | route-6 |
-| Clock skew, top | balanced to the partitions' insertion | 63.6 ps at SS, 53.0 ps at TT with the partitions' insertion (own limit 60 ps; SS is a listed miss) | route-7 |
-| Router violations | none | partition 0, top 0 (incremental global overflow 1 and 9 tracks) | route-7 |
+| Partition utilization | 63% | 63% routed | route-10 |
+| SLVT share | at most 28% | 0.08% (partition), 0.00% (top) routed | route-10, route-11a |
+| Reserve into C4 size and mode registers | 250 ps | 347.5 ps routed (extracted) | route-10 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | 38.4 ps at SS, 26.5 ps at TT, 33.5 ps slew at TT (extracted) | route-10 |
+| Clock skew, top | balanced to the partitions' insertion | 91.0 ps at SS, 66.3 ps at TT with the partitions' insertion (own limit 60 ps, a listed miss) | route-11a |
+| Router violations | none | partition 0, top 0; global overflow before detailed routing 4 and 33 gcell edges of 1 track (listed) | route-10, route-11a |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
-| Equivalence of final netlists | proved | both levels equivalent | route-6 |
-| Whole sign-off run | SIGNOFF PASS | partition: signoff-8 on route-7 passed 22 checks (DRC, LVS, IR drop, gate-level runs, electrical among them) with slack open at -2.8 ps on 1 endpoint when stopped, the constraint audit unreported; signoff-7 on route-6 passed 21 checks including DRC, IR and the audit; top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row); an --only run on route-6 without DRC and LVS found setup -34.9 ps and hold -12.3 ps | signoff-8, signoff-7, signoff-5 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 20 of 20; top 28 of 30, 19 of 20; two survivors proved equivalent by hand | mutants-9e, mutants-9f |
+| Equivalence of final netlists | proved | both levels equivalent | route-10, route-11a |
+| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks passed (setup +8.7 ps, hold +7.3 ps, DRC, LVS, IR drop, the constraint audit, gate-level runs, mutants); top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row), and this session's --only runs of route-11a were ended by the memory guard | signoff-10, signoff-5, section 2.31 |
 
 ## Test
 
@@ -60,19 +62,26 @@ kit is taken from the flow's platform folder.
 
 ## Open
 
-Misses stand in signoff/pending. The partition's whole sign-off run on
-route-6 (signoff-7) passed 21 checks and missed setup by 2.2 ps; its other
-failures were its own commit's input budget (380 ps against the locked 0.4
-ns, since reverted) and stale pending rows. On route-7, with the locked
-budget, signoff-8 read setup -2.8 ps on one cfg_ input before it was
-stopped unfinished. At the top, the network inputs into the
-partitions leave no window between setup at SS and hold at FF for hold
-buffers (runs/README.rst, section 2.18): route-6 misses setup by 37.1 ps and
-hold by 11.1 ps in the flow, and the sign-off command's timing reads -34.9 ps
-and -12.3 ps, the hold misses also on memory-fabric read data into partition
-0's fabric pipe. Its extracted tree has 63.9 ps of skew at SS (own limit 60
-ps), and s_axi_arvalid lost its port buffer in repair. The top's whole
-sign-off has not finished: in signoff-3 and signoff-5 the sign-off command's
-own process grew past 40 GB during DRC and the kernel ended it; the router's
-own count (0 violations) stands in. The save and restore goals of 4.0
-sectors per cycle misstate the requirements, which accept 2 lanes.
+Misses stand in signoff/pending, each with its figure and cause. At the top,
+the save inputs and the restore data outputs face each other across the
+port budgets' reference and are 20.8 ps short together on route-11a
+(runs/README.rst, section 2.28): the flow reads -21.8 ps on the restore
+outputs, and flat timing -43.7 ps on the save inputs, whose flat reference is
+a partition register about 45 ps later than the top's own. The same offset
+gives the top 91.0 ps of clock skew at SS with the partitions' insertion. A
+register stage for the save inputs at the top was reviewed and not adopted
+as written (section 2.30); a trial of its placement in the south strip, or a
+shorter partition insertion, comes next. Global overflow before detailed
+routing is 4 gcell edges at the partition's south handshake pins and 33 at
+the top's notch corner, where the clock now enters; the detailed router
+leaves no violation there.
+
+The top's whole sign-off has not finished on this machine: in signoff-3 and
+signoff-5 the sign-off command's own process grew past 40 GB during DRC and
+the kernel ended it (a 'tool:' row). The sign-off command has not run the
+top's DRC to completion; the router's own count and `make check-routed`
+stand in. Two `--only` runs of the route-11a top beside the partition's run
+were ended by this session's memory guard, so the top's sign-off figures of
+this layout are not available (section 2.31). The partition's survivors 16
+and 28 are proved equivalent by hand, outside the sign-off command, which
+still counts them. The LANES = 4 misses stand.
