@@ -81,7 +81,9 @@ signoff-5 the sign-off command's own process grew past 40 GB during DRC and
 the kernel ended it (a 'tool:' row). The sign-off command has not run the
 top's DRC to completion; the router's own count and `make check-routed`
 stand in. Two `--only` runs of the route-11a top beside the partition's run
-were ended by this session's memory guard, so the top's sign-off figures of
-this layout are not available (section 2.31). The partition's survivors 16
+were ended by this session's memory guard, and one alone passed placement,
+grid and macros before it was stopped for this landing, so the top's sign-off
+slack, electrical and clock figures of this layout are not available
+(section 2.31). The partition's survivors 16
 and 28 are proved equivalent by hand, outside the sign-off command, which
 still counts them. The LANES = 4 misses stand.
