@@ -49,11 +49,11 @@ EQUIV_NAME      ?= synth
 # runs in the real build folder with its inputs one folder below.
 EQUIV_DIR        = $(abspath $(realpath $(BUILD)))/equiv/$(notdir $(SYNTH_DIR))_$(EQUIV_NAME)
 EQUIV_CLOCKS     = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' \
-                   designs/$(LEVEL).json)
+                   $(DESIGNS)/$(LEVEL).json)
 
 EQUIV_RESETS     = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
                    print(*[r["port"] + ": " + str(int(r["active"] == "high")) for r in [d["reset"]] + d.get("more_resets", [])], sep=", ")' \
-                   designs/$(LEVEL).json)
+                   $(DESIGNS)/$(LEVEL).json)
 
 # The specification's shortest core reset
 EQUIV_RESET_CYCLES ?= 16
