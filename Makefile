@@ -38,6 +38,7 @@ endif
 include scripts/scan.mk
 include scripts/checks.mk
 include tests/xcheck/xcheck.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout
@@ -52,19 +53,20 @@ SIM_MODELS := models/sram/fakeram_256x128.v models/sram/fakeram_256x64.v $(wildc
 # Synthesis
 # ----------------------------------------------------------------------------
 # LANES=2 builds the partition at two lanes, beside the main netlist.
-SYNTH_DIR      := $(BUILD)/synth/$(LEVEL)$(if $(LANES),_lanes$(LANES))
+DESIGNS        ?= designs
+SYNTH_DIR      ?= $(BUILD)/synth/$(LEVEL)$(if $(LANES),_lanes$(LANES))
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(LEVEL).v
-SYNTH_RTL      := $(shell $(DESIGN_LIST) designs/$(LEVEL).json files)
+SYNTH_RTL      := $(shell $(DESIGN_LIST) $(DESIGNS)/$(LEVEL).json files)
 PARTITION_VIEW := $(wildcard $(BUILD)/cce_partition/abstract/cce_partition_SS.lib)
 SYNTH_VIEWS    := $(if $(filter cce_top,$(LEVEL)),$(PARTITION_VIEW))
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,designs/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.sdc tools/synth.tcl) \
+$(SYNTH_NETLIST): $(call stamp,$(DESIGNS)/$(LEVEL).json $(SYNTH_RTL) constraints/$(LEVEL)_func.sdc tools/synth.tcl) \
                   $(SYNTH_VIEWS)
 	mkdir -p $(SYNTH_DIR)
-	$(DESIGN_LIST) designs/$(LEVEL).json files  > $(SYNTH_DIR)/files.f
-	$(DESIGN_LIST) designs/$(LEVEL).json macros > $(SYNTH_DIR)/macros.f
+	$(DESIGN_LIST) $(DESIGNS)/$(LEVEL).json files  > $(SYNTH_DIR)/files.f
+	$(DESIGN_LIST) $(DESIGNS)/$(LEVEL).json macros > $(SYNTH_DIR)/macros.f
 	$(call SYNTH,$(SYNTH_DIR)) level=$(LEVEL) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
 	    $(if $(LANES),lanes=$(LANES)) $(if $(SYNTH_VIEWS),views=$(SYNTH_VIEWS)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)

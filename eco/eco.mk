@@ -1,0 +1,31 @@
+# =============================================================================
+# eco.mk
+# Raw-fallback revision built from the frozen sources
+# =============================================================================
+
+# The patches of eco/ are applied in name order to a copy of the sources, and
+# the copy's design descriptions name the patched files. The frozen sources
+# and the base build stay as they are.
+ECO_BUILD   := $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb tests doc model designs
+ECO_INPUTS  := $(shell find $(ECO_COPIED) -type f) $(ECO_PATCHES) eco/eco_design.py
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(call stamp,$(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/eco_design.py --prefix $(ECO_SRC) $(ECO_SRC)/designs/*.json
+	touch $@
+
+# Synthesis of the patched partition, beside the base netlist
+eco-synth: eco-src
+	$(MAKE) synth LEVEL=cce_partition DESIGNS=$(ECO_SRC)/designs SYNTH_DIR=$(ECO_BUILD)/synth/cce_partition
