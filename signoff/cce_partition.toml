@@ -3,20 +3,16 @@
 # Sign-off configuration of the partition level
 # ----------------------------------------------------------------------------
 
-include = "signoff/cce_partition.limits.toml"
+include = ["signoff/cce_partition.limits.toml", "signoff/cce_partition.$variant.toml"]
 name    = "cce_partition-$variant"
 # The constraint audit of 147,000 cells outlasted its 60-minute time-out in
 # run signoff-2: every tool's time-out is taken three times.
 patience = 3
-design  = "designs/cce_partition.json"
 
+# The base revision, or with -D variant=eco the raw-fallback revision; the
+# variant's file gives its design, files and frozen table.
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/cce_partition/cce_partition.v"
-def   = "build/cce_partition/final.def"
-gds   = "build/cce_partition/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

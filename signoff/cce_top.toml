@@ -3,21 +3,17 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include        = "signoff/cce_top.limits.toml"
+include        = ["signoff/cce_top.limits.toml", "signoff/cce_top.$variant.toml"]
 name           = "cce_top-$variant"
-design         = "designs/cce_top.json"
 related_clocks = [["clk", "axi_clk"]]
 # The top's GDS holds four routed partitions: every tool's time-out is taken
 # four times.
 patience       = 4
 
+# The base revision, or with -D variant=eco the raw-fallback revision; the
+# variant's file gives its design, files, partition views and frozen table.
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/cce_top/cce_top.v"
-def   = "build/cce_top/final.def"
-gds   = "build/cce_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -40,17 +36,6 @@ model = ["models/sram/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/sram/fakeram_256x128.v"]
-
-# Hardened partition, from the partition's own layout
-[[macro]]
-name = "cce_partition"
-lef  = "build/cce_partition/abstract/cce_partition.lef"
-gds  = "build/cce_partition/final.gds"
-
-[macro.lib]
-slow    = "build/cce_partition/abstract/cce_partition_SS.lib"
-typical = "build/cce_partition/abstract/cce_partition_TT.lib"
-fast    = "build/cce_partition/abstract/cce_partition_FF.lib"
 
 # ----------------------------------------------------------------------------
 # Structure
