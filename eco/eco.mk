@@ -29,3 +29,80 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_INPUTS))
 # Synthesis of the patched partition, beside the base netlist
 eco-synth: eco-src
 	$(MAKE) synth LEVEL=cce_partition DESIGNS=$(ECO_SRC)/designs SYNTH_DIR=$(ECO_BUILD)/synth/cce_partition
+
+# -----------------------------------------------------------------------------
+# Partition layout
+# -----------------------------------------------------------------------------
+# The change is made on the base's routed database by flow/functional_eco.tcl,
+# and the rest of the flow (fill, extraction, views, GDS) runs on the result
+# in the ECO build folder. The sub-make takes the finished files as given, so
+# it never rebuilds the base stages there.
+ECO_PARTITION := $(ECO_BUILD)/cce_partition
+ECO_ROUTED    := $(ECO_PARTITION)/10_routed_repair.odb
+ECO_FINISHED  := $(ECO_PARTITION)/11_finish.odb $(ECO_PARTITION)/final.def $(ECO_PARTITION)/final.spef \
+                 $(ECO_PARTITION)/final.v
+
+.PHONY: eco-partition
+
+eco-partition: $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract/cce_partition_FF.lib
+
+$(ECO_ROUTED): $(BUILD)/cce_partition/10_routed_repair.odb $(BUILD)/cce_partition/scan_chains.txt \
+               $(call stamp,flow/functional_eco.tcl flow/common.tcl flow/settings/cce_partition.tcl)
+	mkdir -p $(ECO_PARTITION)/logs
+	LEVEL=cce_partition BUILD_DIR=$(ECO_PARTITION) BASE_DIR=$(BUILD)/cce_partition $(ROUTE_CORNERS) \
+	    FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(PNR_FLAGS) flow/functional_eco.tcl > $(ECO_PARTITION)/logs/functional_eco.log 2>&1 \
+	    || (tail -n 30 $(ECO_PARTITION)/logs/functional_eco.log; exit 1)
+
+$(ECO_FINISHED) &: $(ECO_ROUTED) $(call stamp,flow/finish.tcl)
+	LEVEL=cce_partition BUILD_DIR=$(ECO_PARTITION) $(ROUTE_CORNERS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	    $(PNR) $(PNR_FLAGS) flow/finish.tcl > $(ECO_PARTITION)/logs/finish.log 2>&1 \
+	    || (tail -n 30 $(ECO_PARTITION)/logs/finish.log; exit 1)
+
+$(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract/cce_partition_FF.lib &: $(ECO_FINISHED)
+	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_partition $(addprefix -o ,$(ECO_FINISHED)) \
+	    $(ECO_PARTITION)/final.gds abstract
+
+# -----------------------------------------------------------------------------
+# Top layout
+# -----------------------------------------------------------------------------
+# The top keeps its layout where the ECO partition keeps its abstract: the
+# rule stops if the LEF differs, since the top would then need a change of
+# its own. It is timed again with the new views, and its GDS takes the ECO
+# partition's.
+ECO_TOP          := $(ECO_BUILD)/cce_top
+ECO_TOP_FINISHED := $(ECO_TOP)/11_finish.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.spef $(ECO_TOP)/final.v
+
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP)/final.gds
+
+$(ECO_TOP_FINISHED) &: $(BUILD)/cce_top/11_finish.odb $(ECO_PARTITION)/abstract/cce_partition_FF.lib \
+                       $(call stamp,flow/eco_views.tcl flow/common.tcl flow/settings/cce_top.tcl)
+	cmp $(BUILD)/cce_partition/abstract/cce_partition.lef $(ECO_PARTITION)/abstract/cce_partition.lef
+	mkdir -p $(ECO_TOP)/logs
+	LEVEL=cce_top BUILD_DIR=$(ECO_TOP) BASE_DIR=$(BUILD)/cce_top $(ROUTE_CORNERS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	    $(PNR) $(PNR_FLAGS) flow/eco_views.tcl > $(ECO_TOP)/logs/eco_views.log 2>&1 \
+	    || (tail -n 30 $(ECO_TOP)/logs/eco_views.log; exit 1)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds
+	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_top $(addprefix -o ,$(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds) \
+	    $(ECO_TOP)/final.gds
+
+# -----------------------------------------------------------------------------
+# Proofs and checks
+# -----------------------------------------------------------------------------
+# The ECO netlist against the patched RTL; the base's final netlist is proved
+# against the frozen RTL by equiv-final.
+.PHONY: equiv-eco scan-sim-eco check-eco
+
+equiv-eco: eco-synth
+	$(MAKE) equiv LEVEL=cce_partition DESIGNS=$(ECO_SRC)/designs SYNTH_DIR=$(ECO_BUILD)/synth/cce_partition \
+	    EQUIV_NETLIST=$(ECO_PARTITION)/final.v EQUIV_NAME=eco_final \
+	    EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
+	    EQUIV_EXTRA_LIBS="$(filter-out $(shell cat $(BUILD)/synth/cce_partition/libraries.f), \
+	                      $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))"
+
+# Every chain of the ECO layout, the new registers in their places
+scan-sim-eco:
+	$(MAKE) scan-sim LEVEL=cce_partition SCAN_SOURCE=$(ECO_PARTITION) SCAN_STAGE=11_finish \
+	    SCAN_DIR=$(BUILD)/scanchk/eco_cce_partition

@@ -4,13 +4,13 @@
    input  logic                          save_hold,
    input  logic                          choice_hold,
  
-+  // Raw fallback: a best size of at least 65 - N is stored RAW
-+  input  logic [2:0]                    fallback_n,
++  // Raw fallback: thermometer of N from the register bank
++  input  logic [6:0]                    fallback_steps,
 +
    // Sector from the ingress
    input  logic                          group_valid,
    input  logic                          group_stored,
-@@ -263,15 +266,23 @@
+@@ -263,15 +266,32 @@
      end
    end
  
@@ -20,11 +20,20 @@
 +  // Raw fallback, between the C3 minimum and the C4 registers
 +  // ==========================================================================
 +
-+  // A sector whose best size saves fewer than N units over RAW is stored RAW.
-+  // The compare is best_size_q + N >= 65 in eight bits, so that no sum wraps.
-+  logic fallback;
++  // A sector whose best size saves fewer than N units over RAW is stored RAW,
++  // that is when best_size_q + N >= 65. From 64 up that holds for any set bit
++  // of best_size_q[5:0] or a nonzero N. Below 64 it holds only from 58 up,
++  // where the register bank's thermometer of N gives the answer for each
++  // size.
++  logic [7:0] fallback_step;
++  logic       fallback_high;
++  logic       fallback_low;
++  logic       fallback;
 +
-+  assign fallback  = ({1'b0, best_size_q} + {5'd0, fallback_n}) >= 8'(RAW_UNITS + 1);
++  assign fallback_step = {fallback_steps[5:0], 2'b00};
++  assign fallback_high = (best_size_q[5:0] != 6'd0) || fallback_steps[6];
++  assign fallback_low  = (best_size_q[5:3] == 3'b111) && fallback_step[best_size_q[2:0]];
++  assign fallback      = best_size_q[6] ? fallback_high : fallback_low;
 +  assign best_size = fallback ? SIZE_BITS'(RAW_UNITS) : best_size_q;
 +  assign best_mode = fallback ? MODE_RAW : best_mode_q;
  
@@ -38,7 +47,7 @@
    // reads only mode_q, so a sector turned RAW is also formatted RAW.
    logic [MODE_BITS-1:0]   mode_q;
    logic [WORDS-1:0][31:0] c4_word;
-@@ -280,7 +291,7 @@
+@@ -280,7 +300,7 @@
  
    always_ff @(posedge clk) begin
      if (!choice_hold) begin
@@ -53,7 +62,7 @@
    logic                               group_half;
    logic [LANES*SECTOR_BITS/32-1:0]    group_half_words;
    logic [LANES*SECTOR_BITS-1:0]       group_data;
-+  logic [2:0]                         fallback_n;
++  logic [6:0]                         fallback_steps;
    logic [LANES*SIZE_BITS-1:0]         lane_best_size;
    logic [LANES*MODE_BITS-1:0]         lane_best_mode;
    logic [LANES*3-1:0]                 lane_shift;
@@ -61,7 +70,7 @@
        .save_start       (save_start),
        .save_hold        (save_hold),
        .choice_hold      (choice_hold[lane]),
-+      .fallback_n       (fallback_n),
++      .fallback_steps   (fallback_steps),
        .group_valid      (group_valid),
        .group_stored     (group_stored),
        .group_half       (group_half),
@@ -69,7 +78,7 @@
      .restore_base        (restore_base),
      .restore_units       (restore_units),
      .restore_groups      (restore_groups),
-+    .fallback_n          (fallback_n),
++    .fallback_steps      (fallback_steps),
      .save_overflow_pulse (save_overflow_pulse),
      .save_units          (save_units),
      .save_groups         (save_groups),
@@ -79,7 +88,7 @@
    output logic [ADDR_BITS-1:0]   restore_base,
    output logic [OFFSET_BITS-1:0] restore_units,
    output logic [9:0]             restore_groups,
-+  output logic [2:0]             fallback_n,
++  output logic [6:0]             fallback_steps,
  
    // Engine status
    input  logic                   save_overflow_pulse,
@@ -91,28 +100,42 @@
    localparam logic [5:0] ADDR_CREDITS         = 6'h0B;
  
    // ==========================================================================
-@@ -112,6 +114,20 @@
+@@ -112,6 +114,34 @@
      end
    end
  
 +  // Raw-fallback field N, reset 2. It acts from the cycle after its write,
-+  // and firmware writes it while the partition is idle.
++  // and firmware writes it while the partition is idle. The lanes read N as
++  // a thermometer that is registered beside it, so that their select after
++  // the C3 minimum starts from registers: step k is set when a best size of
++  // 58 + k (bits 5:3 all set, bits 2:0 equal to k + 2) takes the fallback,
++  // and the last bit is set when N is nonzero.
 +  logic [2:0] fallback_q;
++  logic [6:0] fallback_steps_q;
++
++  function automatic logic [6:0] thermometer(input logic [2:0] n);
++    for (int k = 0; k < 6; k++) begin
++      thermometer[k] = (4'(k) + 4'd2 + 4'(n)) >= 4'd9;
++    end
++    thermometer[6] = (n != 3'd0);
++  endfunction
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      fallback_q <= 3'd2;
++      fallback_q       <= 3'd2;
++      fallback_steps_q <= thermometer(3'd2);
 +    end else if (access && access_write && (access_addr == ADDR_FALLBACK)) begin
-+      fallback_q <= access_wdata[2:0];
++      fallback_q       <= access_wdata[2:0];
++      fallback_steps_q <= thermometer(access_wdata[2:0]);
 +    end
 +  end
 +
-+  assign fallback_n = fallback_q;
++  assign fallback_steps = fallback_steps_q;
 +
    // ==========================================================================
    // Start checks
    // ==========================================================================
-@@ -283,6 +299,7 @@
+@@ -283,6 +313,7 @@
        ADDR_SAVE_GROUPS:     read_value[9:0] = save_groups_q;
        ADDR_RESTORE_UNITS:   read_value[OFFSET_BITS-1:0] = restore_units_q;
        ADDR_RESTORE_GROUPS:  read_value[9:0] = restore_groups_q;

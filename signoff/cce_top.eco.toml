@@ -21,3 +21,13 @@ gds  = "build/eco/cce_partition/final.gds"
 slow    = "build/eco/cce_partition/abstract/cce_partition_SS.lib"
 typical = "build/eco/cce_partition/abstract/cce_partition_TT.lib"
 fast    = "build/eco/cce_partition/abstract/cce_partition_FF.lib"
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+# The ECO partition keeps its outline, pins and abstract, so every cell, wire
+# and via of the top stays as in the base.
+[frozen]
+start  = "build/cce_top/final.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
