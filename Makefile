@@ -41,7 +41,7 @@ include tests/xcheck/xcheck.mk
 include eco/eco.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout
+.PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout own-checks
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -166,10 +166,39 @@ equiv-final:
 check-routed:
 	python3 scripts/check_routed.py --level $(LEVEL) --build $(BUILD)
 
+# Every level of both revisions from the sources to its sign-off, the base
+# first, then the project's own checks of what the command does not judge
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) synth LEVEL=$$level && $(MAKE) layout LEVEL=$$level && \
 	    signoff run signoff/$$level.toml -j $(JOBS) || status=1; \
 	done; \
+	if $(MAKE) eco-synth && $(MAKE) eco-partition eco-top; then \
+	    for level in $(LEVELS); do \
+	        signoff run signoff/$$level.toml -D variant=eco -j $(JOBS) || status=1; \
+	    done; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Scan shift through every chain of the final layouts, the four-state run,
+# flat timing in both modes at both corners, the routed layouts and the ECO's
+# size targets
+own-checks:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) check-routed LEVEL=$$level || status=1; \
+	    $(MAKE) scan-sim LEVEL=$$level SCAN_STAGE=11_finish SCAN_DIR=$(BUILD)/scanchk/final_$$level || status=1; \
+	done; \
+	$(MAKE) scan-sim-eco || status=1; \
+	$(MAKE) xcheck || status=1; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        $(MAKE) flat-timing FLAT_VIEWS=final MODE=$$mode CORNER=$$corner || status=1; \
+	    done; \
+	done; \
+	$(MAKE) check-eco || status=1; \
 	exit $$status

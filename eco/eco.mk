@@ -102,6 +102,11 @@ equiv-eco: eco-synth
 	    EQUIV_EXTRA_LIBS="$(filter-out $(shell cat $(BUILD)/synth/cce_partition/libraries.f), \
 	                      $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))"
 
+# The ECO's cells added or resized and cells moved, from the figures of its
+# sign-off run
+check-eco:
+	python3 scripts/check_eco.py --report $(BUILD)/signoff/cce_partition-eco/report.json
+
 # Every chain of the ECO layout, the new registers in their places
 scan-sim-eco:
 	$(MAKE) scan-sim LEVEL=cce_partition SCAN_SOURCE=$(ECO_PARTITION) SCAN_STAGE=11_finish \

@@ -20,21 +20,21 @@ set out [open $reports/eco_views.rpt w]
 puts $out [format "worst setup slack %.1f ps, total %.0f ps" [worst_slack -max] [total_negative_slack -max]]
 puts $out [format "worst hold slack %.1f ps, total %.0f ps" [worst_slack -min] [total_negative_slack -min]]
 foreach group {net_save net_restore mf_ cfg_ idx_} {
-  set pins {}
+  set group_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[string match ${group}* [[$iterm getMTerm] getName]]} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend group_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
   }
-  if {![llength $pins]} {
+  if {![llength $group_pins]} {
     error "eco views: no partition pin of $group"
   }
   set setup 1e9
   set hold  1e9
-  foreach pin $pins {
+  foreach pin $group_pins {
     foreach {kind property} {setup slack_max hold slack_min} {
       set slack [get_property $pin $property]
       if {[string is double -strict $slack] && abs($slack) < 1e20} {
@@ -42,7 +42,7 @@ foreach group {net_save net_restore mf_ cfg_ idx_} {
       }
     }
   }
-  puts $out [format "%-12s partition pins %5d  setup %8.1f ps  hold %8.1f ps" $group [llength $pins] $setup $hold]
+  puts $out [format "%-12s partition pins %5d  setup %8.1f ps  hold %8.1f ps" $group [llength $group_pins] $setup $hold]
 }
 close $out
 report_stage_timing $reports/final_timing.rpt $repair(paths)
