@@ -40,6 +40,9 @@ include scripts/checks.mk
 include tests/xcheck/xcheck.mk
 include eco/eco.mk
 
+# Hand-off views of both revisions
+include flow/handoff.mk
+
 .DELETE_ON_ERROR:
 .PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout
 

@@ -1,0 +1,74 @@
+# =============================================================================
+# handoff.mk
+# Hand-off views of both revisions and their manifest
+# =============================================================================
+
+# The base revision is laid out in the build folder and the raw-fallback
+# revision in its eco/ folder, each with one folder per level. The views are
+# built from those layouts; the layouts themselves come from make layout and
+# the ECO's rules.
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+
+revision_folder = $(if $(filter eco,$(1)),$(BUILD)/eco,$(BUILD))
+
+.PHONY: handoff handoff-views
+
+# -----------------------------------------------------------------------------
+# Top views
+# -----------------------------------------------------------------------------
+# One session per corner, since a session with several corners writes the slow
+# clock-to-output into every view.
+TOP_VIEW_INPUTS := $(call stamp,flow/views.tcl flow/common.tcl flow/settings/cce_top.tcl constraints/cce_top_func.sdc) \
+                   $(call hook,abstract)
+
+define views_session
+	LEVEL=cce_top BUILD_DIR=$(1) CORNER=$(2) FLOW_HOOKS=$(FLOW_HOOKS) \
+	    $(PNR) $(PNR_FLAGS) flow/views.tcl > $(1)/logs/views_$(2).log 2>&1 \
+	    || (tail -n 30 $(1)/logs/views_$(2).log; exit 1)
+endef
+
+# $(1) is the revision's folder.
+define top_views
+$(1)/cce_top/views/cce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/cce_top/views/cce_top_$(corner).lib) &: \
+        $(1)/cce_top/11_finish.odb $(1)/cce_top/final.spef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(1)/cce_partition/abstract/cce_partition_$(corner).lib) $(TOP_VIEW_INPUTS)
+	mkdir -p $(1)/cce_top/logs
+$(call views_session,$(1)/cce_top,SS)
+$(call views_session,$(1)/cce_top,TT)
+$(call views_session,$(1)/cce_top,FF)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call top_views,$(call revision_folder,$(revision)))))
+
+# -----------------------------------------------------------------------------
+# Views of each revision and level
+# -----------------------------------------------------------------------------
+# The partition's LEF and Liberty are its abstract, which the top's own flow
+# reads; the top's are written above.
+view_folder = $(if $(filter cce_top,$(2)),$(1)/cce_top/views,$(1)/cce_partition/abstract)
+
+level_inputs = $(addprefix $(1)/$(2)/,final.gds final.v final.spef) \
+               $(call view_folder,$(1),$(2))/$(2).lef \
+               $(foreach corner,$(HANDOFF_CORNERS),$(call view_folder,$(1),$(2))/$(2)_$(corner).lib)
+
+HANDOFF_INPUTS := $(foreach revision,$(HANDOFF_REVISIONS), \
+                    $(foreach level,cce_partition cce_top,$(call level_inputs,$(call revision_folder,$(revision)),$(level)))) \
+                  $(foreach level,cce_partition cce_top,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc))
+
+handoff-views: $(HANDOFF_INPUTS)
+
+# -----------------------------------------------------------------------------
+# Copies and manifest
+# -----------------------------------------------------------------------------
+# The manifest is written on every call, since it names the commit. A view
+# that a revision writes in another stage than the base's is named in
+# HANDOFF_STAGES as REVISION/LEVEL/VIEW=STAGE, after the stage's log.
+HANDOFF_STAGES ?=
+
+handoff: handoff-views
+	python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF) \
+	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(addprefix --revision ,$(HANDOFF_REVISIONS)) \
+	    $(addprefix --stage ,$(HANDOFF_STAGES))
