@@ -1,0 +1,413 @@
+.. ===========================================================================
+.. integration.rst
+.. Outline, pins, clocks, budgets and views for chip integration
+.. ===========================================================================
+
+===============================
+Hibonite-CCE Integration Notes
+===============================
+
+1 Design
+========
+
+The engine is delivered as one hardened block, ``cce_top``, which holds four
+hardened ``cce_partition`` blocks, the group index and the AXI4-Lite slave.
+Chip integration places ``cce_top`` once per half of the GPU memory system,
+feeds its supplies from above M7 and connects its network, memory-fabric,
+AXI4-Lite, clock, reset and test ports. The function of the ports and
+registers is specified in doc/interface.rst and the design in
+doc/specification.rst.
+
+Every figure below names the run that made it (runs/README.rst). The layout
+figures are those of the partition of run route-10 and the top of run
+route-11a, which are the layouts behind the hand-off views. The partition is
+signed off (SIGNOFF PASS, run signoff-10, on the same GDS as the view). The
+top is not signed off, and its open misses stand in signoff/pending.
+
+2 Outline
+=========
+
+2.1 Top
+-------
+
+The top is a rectangle without its northeast corner, which is left to the
+memory-fabric hub. The die outline of route-11a is given below, in um, from
+the origin anticlockwise.
+
+======  ===========  ===========  ==================================
+Vertex  x (um)       y (um)       Corner
+======  ===========  ===========  ==================================
+1       0.000        0.000        southwest
+2       986.958      0.000        southeast
+3       986.958      256.500      east end of the notch's south edge
+4       592.218      256.500      notch corner
+5       592.218      466.560      north end of the notch's west edge
+6       0.000        466.560      northwest
+======  ===========  ===========  ==================================
+
+The bounding box is 986.958 x 466.560 um and the notch 394.740 x 210.060 um.
+The core is the outline moved 2.16 um inwards on every edge, the notch edges
+included, and its rows are 0.270 um high. The four partitions stand along
+the south edge with the lower-left corners below, with channels of 10.008 um that hold no
+cells and a 15 um strip of port buffers under them.
+
+===============  ===========  ===========  ===========
+Instance         x (um)       y (um)       Orientation
+===============  ===========  ===========  ===========
+u_partition_0    6.048        15.168       MY
+u_partition_1    252.288      15.168       MY
+u_partition_2    498.528      15.168       R0
+u_partition_3    744.768      15.168       R0
+===============  ===========  ===========  ===========
+
+2.2 Partition
+-------------
+
+The partition's die is 236.232 x 229.230 um with a core of 231.876 x
+224.910 um. The outline is frozen (runs/README.rst, section 2.28), and
+route-10 is laid out in it. It is not rotated at the top, and
+partitions 0 and 1 are mirrored so that every control corner faces the
+centre.
+
+3 Pins
+======
+
+3.1 Top pin sides
+-----------------
+
+The pins of route-11a lie on the edges listed below. Partition k owns bits
+Wk to W(k+1)-1 of each bus of width 4W (doc/interface.rst, section 1).
+
+===========================================  ===========  ==================================  ======
+Ports                                        Edge         Span                                Layers
+===========================================  ===========  ==================================  ======
+``net_save_*``, ``net_restore_*``            south        x = 9.1 to 978.0 um                 M5
+``mf_*`` of partitions 2 and 3               notch south  x = 599.6 to 734.7 um (2),          M5
+                                                          748.2 to 980.9 um (3)
+``mf_*`` of partitions 0 and 1               notch west   y = 361.6 to 463.5 um (0),          M4, M6
+                                                          262.9 to 361.5 um (1)
+``clk``                                      notch south  x = 595.740 um, 3.5 um from the     M5
+                                                          notch corner
+``s_axi_*``                                  west         y = 346.9 to 364.0 um               M4, M6
+``axi_clk``, resets, ``scan_en``, test mode  west         y = 344.2 to 344.7 um               M4, M6
+``scan_*`` chains 32 to 35                   west         y = 343.0 to 344.0 um               M4, M6
+``scan_*`` chains 0 to 7                     west         y = 247.5 to 249.6 um               M4, M6
+``scan_*`` chains 8 to 15                    notch west   y = 259.6 to 261.7 um               M4, M6
+``scan_*`` chains 16 to 23                   notch south  x = 596.3 to 598.4 um               M5
+``scan_*`` chains 24 to 31                   notch south  x = 744.8 to 747.0 um               M5
+``VDD``, ``VSS``                             area         straps over the whole outline       M7
+===========================================  ===========  ==================================  ======
+
+3.2 Top pin order
+-----------------
+
+Each network pin lies straight under the partition pin that it feeds, so
+the order along the south edge is the partitions' own. Within a partition,
+sector j of both streams lies under lane column j, with save and restore
+bits alternating, and the handshakes sit at the partition's centre (x =
+123.8 to 124.5 um for partition 0). Because partitions 0 and 1 are mirrored,
+their bits run from east to west (``net_save_data[0]`` at x = 239.244 um,
+``net_save_data[1023]`` at 9.228 um), while those of partitions 2 and 3 run
+from west to east.
+
+On the notch's south edge each of partitions 2 and 3 has, from west to east,
+its eight scan chains and then its fabric pins in the order of its own
+north-edge pins, which stand over the partition. On the notch's west edge
+partition 0 has the upper half and partition 1 the lower half, each with its
+westmost partition pin highest, so that the routes turning east do not
+cross. Partition 1's scan chains lie at the foot of that edge. On the west
+edge the AXI4-Lite ports sit in the middle of the arm, with the address
+channels highest and the write data lowest, and the clocks, resets and test
+ports just below them. Neighbouring pins on the west edges alternate
+between M4 and M6 at a pitch of 0.144 um.
+
+3.3 Partition pins
+------------------
+
+The partition's pins of route-10 are listed below. The top connects to
+them and they are not reached from outside the top.
+
+===============================================  =====  ==============================  =====
+Ports                                            Edge   Span                            Layer
+===============================================  =====  ==============================  =====
+``net_*``                                        south  x = 3.0 to 233.2 um             M5
+``mf_*``                                         north  x = 3.1 to 233.1 um             M5
+clock, reset, scan, ``cfg_*`` and ``idx_*``      west   y = 191.4 to 226.1 um, at the   M4
+                                                        northwest corner
+``VDD``, ``VSS``                                 area   straps                          M6
+===============================================  =====  ==============================  =====
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+Both clocks are inputs of the top and are timed together as one synchronous
+system. The GPU clock controller divides ``axi_clk`` from ``clk`` with rising
+edges aligned, and it must keep them so at the pins, because every path
+between the two domains is a one-cycle ``clk`` path. The clocks of each mode
+are given below.
+
+===========  ===========  ===========  ==================================
+Clock        ``func``     ``shift``    Relation
+===========  ===========  ===========  ==================================
+``clk``      666.7 ps     5000 ps      core clock, 1.5 GHz
+``axi_clk``  1333.4 ps    5000 ps      ``clk`` / 2, rising edges aligned,
+                                       and equal to ``clk`` in shift
+===========  ===========  ===========  ==================================
+
+The top's tree reaches its registers 210 to 587 ps after the ``clk`` pin at
+SS (route-11a), and ``axi_clk`` is delayed at its root to match. The timing
+views carry this insertion delay in their arcs (729 ps from ``clk`` to
+``net_restore_data[5]`` at SS in the view of route-11a), so the chip times
+the engine from its clock pins.
+
+4.2 Resets
+----------
+
+Both resets are active low and assert asynchronously at their pins. Each is
+released through a synchronizer in every domain that uses it, so the pins
+need no timing against the clocks beyond the bound of the constraints. The
+minimum low times below are those of doc/specification.rst, section 7.2.
+
+=============  ====================  ==========================================
+Reset          Minimum low time      Domain
+=============  ====================  ==========================================
+``rst_n``      16 ``clk`` cycles     core clock, partitions included
+``axi_rst_n``  8 ``axi_clk`` cycles  AXI4-Lite slave and the bridge's core half
+=============  ====================  ==========================================
+
+After ``rst_n`` rises, ``mf_link_up`` of partitions 2 and 3 rises on the 8th
+rising edge of ``clk`` and that of partitions 0 and 1 on the 10th. The hub
+sends its initial credits only after it sees ``mf_link_up`` high.
+
+5 Port budgets
+==============
+
+5.1 Top
+-------
+
+The top's budgets are the external delays that its constraints and its
+sign-off limits (signoff/cce_top.limits.toml, signoff/cce_top.toml) allow
+outside the block, counted from the mean clock arrival at the top's
+registers. The minimum is 0 ps on every port. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+======================  ======  ============  ============================
+Ports                   Mode    Clock         Input and output delay (ps)
+======================  ======  ============  ============================
+``net_*``               func    ``clk``       300
+``mf_*``                func    ``clk``       235
+``s_axi_*``             func    ``axi_clk``   660 of 1333.4
+``scan_*``              func    ``clk``       100
+every port              shift   own clock     2000 of 5000
+======================  ======  ============  ============================
+
+``rst_n`` and ``axi_rst_n`` are bounded by a maximum delay of 666.7 ps in
+``func`` and 3000 ps in ``shift``, without clock latency, and have no hold
+check.
+
+5.2 Partition
+-------------
+
+The partition's budgets are derived from the top's in
+doc/specification.rst, section 9.2, and are held in
+signoff/cce_partition.toml. They are given below in ps, with a minimum of 0.
+
+======================  ======  ============================
+Ports                   Mode    Input and output delay (ps)
+======================  ======  ============================
+``net_*``               func    360
+``mf_*``                func    295
+``cfg_*``, ``idx_*``    func    380
+``rst_n`` (input)       func    260
+``scan_*``              func    300
+every port              shift   2300
+======================  ======  ============================
+
+5.3 Timing status
+-----------------
+
+The results on the layouts behind the views are given below. Setup is at SS
+and hold at FF, with 5% derates and the constraints' uncertainty.
+
+===============  ==============  ==============  ==============================
+Level            Setup (ps)      Hold (ps)       Run
+===============  ==============  ==============  ==============================
+cce_partition    +8.7            +7.3            signoff-10, sign-off
+cce_top          -21.8           +5.6            route-11a, flow extraction
+both, flat       -43.7           +6.8            route-11a with route-10
+===============  ==============  ==============  ==============================
+
+The top misses on the restore data outputs in its own timing and on the
+save inputs in flat timing (runs/README.rst, section 2.28). Its sign-off
+timing is not available, since no sign-off run of route-11a reached its
+timing checks (section 2.31).
+
+6 Power
+=======
+
+6.1 Power at the workload
+-------------------------
+
+The partition's power on the bench's sustained workload at TT, in mode
+``func`` with ``clk`` at 666.7 ps, is given below (run signoff-10). The SRAM
+share rests on the typical-only ``fakeram`` views and is an estimate.
+
+=================  ==========
+Group              Power (mW)
+=================  ==========
+SRAM macros        89.3
+sequential         12.3
+clock              6.2
+combinational      1.6
+total              109.5
+=================  ==========
+
+Leakage is 1.1 mW of the total. The four partitions of one engine come to
+about 438 mW at the same workload, an estimate from the one measured
+partition. The top's own power is not available: the only sign-off run that
+passed the top's power check (signoff-4, on the route-4 top) was stopped
+before it wrote its report, and no run of route-11a reached that check.
+
+6.2 Static IR drop
+------------------
+
+The limit of 3% per rail is shared out between the levels, since their drops
+add: 2.0% inside a partition and 1.0% at the top, with 7 mW for each
+256x128 and 4 mW for each 256x64 SRAM. The results are given below.
+
+=============  ======  ======  ================  ================================
+Level          Rail    Limit   Drop              Run
+=============  ======  ======  ================  ================================
+cce_partition  VDD     2.0%    0.97% (6.78 mV)   signoff-10
+cce_partition  VSS     2.0%    0.92% (6.41 mV)   signoff-10
+cce_top        both    1.0%    not available     no sign-off IR run of route-11a
+=============  ======  ======  ================  ================================
+
+The partition's drop is taken against its own M6 pin shapes as ideal
+sources. The top's own drop, from its M7 pins to those M6 pins, adds to it,
+and so does the drop of the chip's grid down to the top's M7 pins.
+
+7 Metal layers
+==============
+
+The layers of each level are given below, as the limits
+(signoff/NAME.limits.toml) and the flow's settings state them.
+
+=============  ===============  ===============  ======================================
+Level          Routing          Supply top       Supply pins
+=============  ===============  ===============  ======================================
+cce_partition  M1 to M6         M6               M6 straps, 0.288 um at 5.4 um pitch
+cce_top        M1 to M7         M7               M7 straps, 0.544 um at 10.8 um pitch
+=============  ===============  ===============  ======================================
+
+Signals route from M2 and clock nets from M4. The top reaches the
+partitions' M6 supply pins from its M7 straps. M8 and M9 are free for the
+chip above the engine's outline.
+
+8 Views
+=======
+
+8.1 Files
+---------
+
+``make handoff`` builds the views of both revisions under build/handoff/, in
+a folder for each revision (base, eco) and level. The files of each level are
+listed below.
+
+===========================================  ================================================  ====================
+File                                         Content                                           Stage
+===========================================  ================================================  ====================
+``LEVEL.gds``                                merged layout, the top with its partitions        GDS merge
+``LEVEL.lef``                                abstract with pins and obstructions               abstract, views (SS)
+``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing model of each corner, one session a        abstract, views
+                                             corner, from constraints without driving cells
+``LEVEL.v``                                  final netlist, without fill and taps              finish
+``LEVEL.spef``                               extracted parasitics, for SS, TT and FF           finish
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      constraints of each mode, as committed            committed
+===========================================  ================================================  ====================
+
+The partition's LEF and Liberty are the abstract that the top's own flow
+reads (flow/abstract.tcl). The top's are written by flow/views.tcl, which
+serves either level. The manifest (build/handoff/manifest, JSON) names the
+commit that built the hand-off and whether the tree was clean, and for each
+file its source in the build folder, the stage and log that wrote it, its
+size and its SHA-256. It names the ECO patches of the eco revision too.
+
+8.2 Rebuilding
+--------------
+
+``make handoff PNR_THREADS=3`` builds the views from the routed layouts in
+the build folder (build/LEVEL/ for the base, build/eco/LEVEL/ for the ECO),
+which come from ``make layout`` at each level and from the ECO's own rules.
+It writes the top's three corner views in one session each (about 15 s and
+2.3 GB each on route-11a), copies every file, and writes the manifest. It
+stops, with nothing copied and no manifest written, on a missing view, a
+view of another level or corner, a missing stage log, or extraction rules
+with more than one RC model. ``HANDOFF_REVISIONS=base`` builds the base
+revision alone.
+
+8.3 Parasitics at each corner
+-----------------------------
+
+The kit's extraction rules (rcx_patterns.rules of the ASAP7 platform) hold a
+single RC model, so the kit has one RC corner. Each level is therefore
+extracted once, and its one SPEF serves SS, TT and FF alike. The sign-off
+command extracts the same way: signoff-10 read 228.7 pF of wire capacitance
+at each of the three corners. The corners differ in their cells only.
+
+8.4 Limits of the views
+-----------------------
+
+The views have these limits, which integration must allow for:
+
+* The top's LEF gives the bounding box as its size, and its obstructions
+  cover the notch on every layer from the base layers to M9. A placer that
+  puts the hub in the notch must take the outline of section 2.1 from the
+  DEF or the GDS and treat the notch as outside the block.
+* The SDC files source the port-budget procedures of the sign-off
+  installation (/opt/signoff/sdc.tcl), which pick the register nearest the
+  mean clock arrival as the reference of every budget. A session without
+  that installation cannot read the files as they stand, and section 5
+  gives the budgets that they set.
+* The timing of every path through an SRAM rests on the typical-only
+  ``fakeram`` views with a 10% derate, and is an estimate.
+* The top's views are written from route-11a, which is not signed off
+  (section 5.3).
+
+9 Revisions
+===========
+
+9.1 Base and raw fallback
+-------------------------
+
+Both revisions ship, because the raw-fallback change awaits the driver
+team's approval of the register map. The ECO revision is built on the base's
+routed databases with its floorplan and clock tree frozen, so its outline,
+pins and budgets are the base's. Its RTL change is the patch in eco/, and
+the manifest's checksums show which views differ. The ECO revision's
+layouts come from its own rules in build/eco/, and ``make handoff`` stops
+while they are missing.
+
+9.2 Register map
+----------------
+
+The revisions differ in one word of each partition's register bank, at
+offset 0x28 (AXI4-Lite address 0x1028 + 0x100 x k for partition k), as given
+below.
+
+==========  ============  ======  =====  ==============================================
+Revision    ``FALLBACK``  Access  Reset  Behaviour
+==========  ============  ======  =====  ==============================================
+base        reserved      RO      0      reads zero, writes are ignored
+eco         2:0 ``N``     RW      2      a sector whose best size is at least 65 - N
+                                         units is stored RAW; bits 31:3 read zero
+==========  ============  ======  =====  ==============================================
+
+N = 0 and N = 1 leave every choice as in the base revision, where a sector
+is stored RAW when no coded size is below 64 units. The reset value N = 2
+also stores RAW only what the base revision does, because no coded sector
+has 63 units (doc/specification.rst, section 2.3). N = 3 is the smallest
+value that changes the choice, storing a best size of 62 units RAW.

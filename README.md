@@ -9,6 +9,7 @@ again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 256x128 SRAMs each), the group index (8 x 256x64 SRAMs) and an AXI4-Lite
 port. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, and the review table doc/design_review.rst.
+Chip integration and the hand-off views (`make handoff`) are described in doc/integration.rst.
 
 ![Routed partition (run route-10)](runs/cce_partition_routed.png)
 
