@@ -334,7 +334,10 @@ reads (flow/abstract.tcl). The top's are written by flow/views.tcl, which
 serves either level. The manifest (build/handoff/manifest, JSON) names the
 commit that built the hand-off and whether the tree was clean, and for each
 file its source in the build folder, the stage and log that wrote it, its
-size and its SHA-256. It names the ECO patches of the eco revision too.
+size and its SHA-256. It names the ECO patches of the eco revision too, and
+lists as findings the LEF pins that lie inside closed layers. At the
+partition's SS corner, flow/views.tcl writes the same LEF and Liberty as
+flow/abstract.tcl, byte for byte, on route-10.
 
 8.2 Rebuilding
 --------------
@@ -364,9 +367,14 @@ at each of the three corners. The corners differ in their cells only.
 The views have these limits, which integration must allow for:
 
 * The top's LEF gives the bounding box as its size, and its obstructions
-  cover the notch on every layer from the base layers to M9. A placer that
-  puts the hub in the notch must take the outline of section 2.1 from the
-  DEF or the GDS and treat the notch as outside the block.
+  cover the notch on every layer from the base layers to M9. The layers that
+  the top's routes fill are closed except within 3 um of the bounding box,
+  not of the notch edges, so the 4,441 signal pins on the notch edges
+  (every ``mf_*`` pin, ``clk`` and the scan ports of partitions 1 to 3) lie
+  inside closed M4, M5 and M6 areas of the view of route-11a. The manifest
+  lists this as a finding. Until the view is written with the notch open, a
+  chip that places the hub in the notch takes the outline of section 2.1 and
+  the notch pins from the DEF or the GDS, not from the LEF.
 * The SDC files source the port-budget procedures of the sign-off
   installation (/opt/signoff/sdc.tcl), which pick the register nearest the
   mean clock arrival as the reference of every budget. A session without

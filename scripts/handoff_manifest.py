@@ -82,6 +82,48 @@ def content_fault(kind, corner, level, path):
 
 
 # -----------------------------------------------------------------------------
+# Pins inside closed layers
+# -----------------------------------------------------------------------------
+# A LEF obstruction wider and taller than the 3 um kept as drawn at the edge
+# is a closed layer, and a pin inside one cannot be reached from outside.
+# The top's closed layers reach the notch edges, so such signal pins are
+# counted and listed as a finding of the hand-off.
+def enclosed_pins(path):
+    pins, closed, supplies = [], {}, set()
+    section, name, layer = None, None, None
+    with open(path, encoding="latin-1") as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                section, name = "pin", words[1]
+            elif words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "END" and section == "pin" and words[1:2] == [name]:
+                section = None
+            elif words[0] == "USE" and section == "pin" and words[1] in ("POWER", "GROUND"):
+                supplies.add(name)
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and section:
+                box = tuple(float(word) for word in words[1:5])
+                if section == "pin":
+                    pins.append((name, layer, box))
+                elif box[2] - box[0] > 3 and box[3] - box[1] > 3:
+                    closed.setdefault(layer, []).append(box)
+    names = set()
+    for name, layer, (x0, y0, x1, y1) in pins:
+        if name in supplies:
+            continue
+        for a, b, c, d in closed.get(layer, []):
+            if a <= x0 and b <= y0 and c >= x1 and d >= y1:
+                names.add(name)
+                break
+    return sorted(names)
+
+
+# -----------------------------------------------------------------------------
 # Stage of a layout file
 # -----------------------------------------------------------------------------
 # The stage that writes each view in this repository's rules, named by its log
@@ -139,6 +181,7 @@ def main():
     stages = dict(item.split("=", 1) for item in arguments.stage)
 
     faults = []
+    findings = []
     copies = []
     manifest_path = arguments.out / "manifest"
     if manifest_path.exists():
@@ -213,6 +256,13 @@ def main():
                     entry["log_closed"] = utc(log.stat().st_mtime)
                     entry["written"] = utc(source.stat().st_mtime)
 
+                if kind == "lef":
+                    enclosed = enclosed_pins(source)
+                    entry["pins_in_closed_layers"] = len(enclosed)
+                    if enclosed:
+                        findings.append(f"{revision} {level}: {len(enclosed)} pins of the LEF lie inside closed "
+                                        f"layers and cannot be reached from outside, {enclosed[0]} among them")
+
                 copies.append((source, entry))
 
     if faults:
@@ -233,6 +283,9 @@ def main():
         entry["sha256"] = sha256(target)
         manifest["files"].append(entry)
 
+    manifest["findings"] = findings
+    for finding in findings:
+        print(f"handoff: finding: {finding}")
     manifest_path.write_text(json.dumps(manifest, indent=2) + "\n")
     print(f"handoff: {len(manifest['files'])} files of {', '.join(arguments.revision)} in {arguments.out}, "
           f"commit {manifest['commit'][:7]} ({manifest['tree']})")
