@@ -118,8 +118,9 @@ westmost partition pin highest, so that the routes turning east do not
 cross. Partition 1's scan chains lie at the foot of that edge. On the west
 edge the AXI4-Lite ports sit in the middle of the arm, with the address
 channels highest and the write data lowest, and the clocks, resets and test
-ports just below them. Neighbouring pins on the west edges alternate
-between M4 and M6 at a pitch of 0.144 um.
+ports just below them. Neighbouring pins on the west edge and on the
+notch's west edge alternate between M4 and M6, and those of the west edge
+stand 0.144 um apart.
 
 3.3 Partition pins
 ------------------
