@@ -322,7 +322,7 @@ listed below.
 File                                         Content                                           Stage
 ===========================================  ================================================  ====================
 ``LEVEL.gds``                                merged layout, the top with its partitions        GDS merge
-``LEVEL.lef``                                abstract with pins and obstructions               abstract, views (SS)
+``LEVEL.lef``                                abstract with pins and obstructions               abstract, views_notch
 ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing model of each corner, one session a        abstract, views
                                              corner, from constraints without driving cells
 ``LEVEL.v``                                  final netlist, without fill and taps              finish
@@ -332,7 +332,8 @@ File                                         Content                            
 
 The partition's LEF and Liberty are the abstract that the top's own flow
 reads (flow/abstract.tcl). The top's are written by flow/views.tcl, which
-serves either level. The manifest (build/handoff/manifest, JSON) names the
+serves either level, and the top's LEF then has its notch opened
+(section 8.4). The manifest (build/handoff/manifest, JSON) names the
 commit that built the hand-off and whether the tree was clean, and for each
 file its source in the build folder, the stage and log that wrote it, its
 size and its SHA-256. It names the ECO patches of the eco revision too, and
@@ -367,15 +368,19 @@ at each of the three corners. The corners differ in their cells only.
 
 The views have these limits, which integration must allow for:
 
-* The top's LEF gives the bounding box as its size, and its obstructions
-  cover the notch on every layer from the base layers to M9. The layers that
-  the top's routes fill are closed except within 3 um of the bounding box,
-  not of the notch edges, so the 4,441 signal pins on the notch edges
-  (every ``mf_*`` pin, ``clk`` and the scan ports of partitions 1 to 3) lie
-  inside closed M4, M5 and M6 areas of the view of route-11a. The manifest
-  lists this as a finding. Until the view is written with the notch open, a
-  chip that places the hub in the notch takes the outline of section 2.1 and
-  the notch pins from the DEF or the GDS, not from the LEF.
+* The top's LEF gives the bounding box as its size, since the kit's
+  technology LEF defines no overlap layer for an L-shaped outline, so a
+  placer that puts the hub in the notch must take the outline of section 2.1
+  from the DEF or the GDS. The notch itself holds no obstruction, and a band
+  of 3 um along its two edges keeps the shapes as drawn, as the box's edges
+  do, so that the 4,441 pins on the notch edges (every ``mf_*`` pin, ``clk``
+  and the scan ports of partitions 1 to 3) are reached from the notch. The
+  abstract as the router writes it closes the layers up to the box instead,
+  over those pins, so the hand-off opens the notch from it and from a copy
+  with every shape as drawn (scripts/notch_lef.py). ``make check-notch``
+  routes six chip nets from ports beyond the notch to pins on both notch
+  edges. On the view of route-11a they route with no violation on the
+  opened LEF, and global routing fails on the closed one.
 * The SDC files source the port-budget procedures of the sign-off
   installation (/opt/signoff/sdc.tcl), which pick the register nearest the
   mean clock arrival as the reference of every budget. A session without

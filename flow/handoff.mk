@@ -14,15 +14,19 @@ HANDOFF_MODES     := func shift
 
 revision_folder = $(if $(filter eco,$(1)),$(BUILD)/eco,$(BUILD))
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views check-notch
 
 # -----------------------------------------------------------------------------
 # Top views
 # -----------------------------------------------------------------------------
 # One session per corner, since a session with several corners writes the slow
 # clock-to-output into every view.
-TOP_VIEW_INPUTS := $(call stamp,flow/views.tcl flow/common.tcl flow/settings/cce_top.tcl constraints/cce_top_func.sdc) \
-                   $(call hook,abstract)
+TOP_VIEW_INPUTS := $(call stamp,flow/views.tcl flow/common.tcl flow/settings/cce_top.tcl constraints/cce_top_func.sdc \
+                          scripts/notch_lef.py) $(call hook,abstract)
+
+# The notch's edges keep their shapes as drawn over the same width as the
+# box's edges in the abstract's settings.
+NOTCH_BAND := 3
 
 define views_session
 	LEVEL=cce_top BUILD_DIR=$(1) CORNER=$(2) FLOW_HOOKS=$(FLOW_HOOKS) \
@@ -33,12 +37,15 @@ endef
 # $(1) is the revision's folder.
 define top_views
 $(1)/cce_top/views/cce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/cce_top/views/cce_top_$(corner).lib) &: \
-        $(1)/cce_top/11_finish.odb $(1)/cce_top/final.spef \
+        $(1)/cce_top/11_finish.odb $(1)/cce_top/final.spef $(1)/cce_top/final.def \
         $(foreach corner,$(HANDOFF_CORNERS),$(1)/cce_partition/abstract/cce_partition_$(corner).lib) $(TOP_VIEW_INPUTS)
 	mkdir -p $(1)/cce_top/logs
 $(call views_session,$(1)/cce_top,SS)
 $(call views_session,$(1)/cce_top,TT)
 $(call views_session,$(1)/cce_top,FF)
+	python3 scripts/notch_lef.py --edge $(1)/cce_top/views/cce_top_closed.lef --drawn $(1)/cce_top/views/cce_top_drawn.lef \
+	    --def $(1)/cce_top/final.def --band $(NOTCH_BAND) --out $(1)/cce_top/views/cce_top.lef \
+	    > $(1)/cce_top/logs/views_notch.log 2>&1 || (cat $(1)/cce_top/logs/views_notch.log; exit 1)
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call top_views,$(call revision_folder,$(revision)))))
@@ -72,3 +79,17 @@ handoff: handoff-views
 	python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF) \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(addprefix --revision ,$(HANDOFF_REVISIONS)) \
 	    $(addprefix --stage ,$(HANDOFF_STAGES))
+
+# -----------------------------------------------------------------------------
+# Notch pins reached from the chip
+# -----------------------------------------------------------------------------
+# Six chip nets route from ports beyond the notch to pins on both notch edges
+# of the top's LEF, as chip integration will reach them.
+NOTCH_LEF ?= $(BUILD)/cce_top/views/cce_top.lef
+NOTCH_DIR ?= $(BUILD)/checks/notch
+
+check-notch: $(NOTCH_LEF)
+	mkdir -p $(NOTCH_DIR)
+	TOP_LEF=$(NOTCH_LEF) NOTCH_DIR=$(NOTCH_DIR) $(PNR) $(PNR_FLAGS) scripts/notch_route.tcl \
+	    > $(NOTCH_DIR)/route.log 2>&1 || (tail -n 5 $(NOTCH_DIR)/route.log; exit 1)
+	grep -h '^notch:' $(NOTCH_DIR)/route.log

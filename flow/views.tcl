@@ -44,6 +44,14 @@ source $platform/setRC.tcl
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # The LEF does not depend on the corner, so only the slow session writes it.
+# The layers of an L-shaped die are closed up to the box, over the pins on
+# the notch edges (4,441 of them on route-11a), so such a die also gets every
+# shape as drawn, and scripts/notch_lef.py opens the notch from the two.
 if {$corner eq "SS"} {
-  write_abstract_lef {*}[tool_options write_abstract_lef] $views/$level.lef
+  if {[llength [[[ord::get_db_block] getDieAreaPolygon] getPoints]] == 4} {
+    write_abstract_lef {*}[tool_options write_abstract_lef] $views/$level.lef
+  } else {
+    write_abstract_lef {*}[tool_options write_abstract_lef] $views/${level}_closed.lef
+    write_abstract_lef -bloat_factor 0 $views/${level}_drawn.lef
+  }
 }

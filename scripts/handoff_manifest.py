@@ -86,8 +86,7 @@ def content_fault(kind, corner, level, path):
 # -----------------------------------------------------------------------------
 # A LEF obstruction wider and taller than the 3 um kept as drawn at the edge
 # is a closed layer, and a pin inside one cannot be reached from outside.
-# The top's closed layers reach the notch edges, so such signal pins are
-# counted and listed as a finding of the hand-off.
+# Such signal pins are counted and listed as a finding of the hand-off.
 def enclosed_pins(path):
     pins, closed, supplies = [], {}, set()
     section, name, layer = None, None, None
@@ -133,6 +132,8 @@ def default_stage(level, kind, corner):
         return "gds"
     if kind in ("netlist", "spef"):
         return "finish"
+    if level == "cce_top" and kind == "lef":
+        return "views_notch"
     session = "views" if level == "cce_top" else "abstract"
     return f"{session}_{corner if kind == 'liberty' else 'SS'}"
 
