@@ -348,7 +348,8 @@ flow/abstract.tcl, byte for byte, on route-10.
 the build folder (build/LEVEL/ for the base, build/eco/LEVEL/ for the ECO),
 which come from ``make layout`` at each level and from the ECO's own rules.
 It writes the top's three corner views in one session each (about 15 s and
-2.3 GB each on route-11a), copies every file, and writes the manifest. It
+2.3 GB each on route-11a), opens the notch of the top's LEF, copies every
+file, and writes the manifest. It
 stops, with nothing copied and no manifest written, on a missing view, a
 view of another level or corner, a missing stage log, or extraction rules
 with more than one RC model. ``HANDOFF_REVISIONS=base`` builds the base
