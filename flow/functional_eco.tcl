@@ -240,9 +240,8 @@ global_route -start_incremental
 # Field N in the register bank
 # -----------------------------------------------------------------------------
 # N stays in the register bank, which alone reads it. Its thermometer, which
-# the lanes read every cycle, is registered between the lanes on the free
-# clock leaf nearest to that spot: the bank lies over 150 um away in the
-# corner of the cfg_ pins.
+# the lanes read every cycle, is registered beside each lane on a leaf of the
+# free clock: the bank lies over 150 um away in the corner of the cfg_ pins.
 set lanes [llength [dict keys [dict filter $instances key {g_compress_lane\[*\].u_lane.best_size_q\[0\]*}]]]
 if {$lanes < 1} {
   error "eco: no compressor lane"
@@ -252,13 +251,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend lane_anchors [centre [dict values [dict filter $instances key \
     "g_compress_lane\\\[$lane\\\].u_lane.best_*_q\\\[*\\\]*"]]]
 }
-set x 0
-set y 0
-foreach point $lane_anchors {
-  set x [expr {$x + [lindex $point 0] / $lanes}]
-  set y [expr {$y + [lindex $point 1] / $lanes}]
-}
-set field_anchor [list $x $y]
 set bank_anchor  [centre [list [register "u_regs.access_wdata\\\[0\\\]*"] \
                                [register "u_regs.access_wdata\\\[1\\\]*"] \
                                [register "u_regs.access_wdata\\\[2\\\]*"]]]
@@ -414,7 +406,7 @@ proc scan_register {name location} {
   set leaf      [leaf_for $location]
   lassign [chain_place $location $leaf] neighbour previous span
   set flop      [new_cell SDFHx1_ASAP7_75t_R $name]
-  lappend ::chain_report [format "%s: between %s and %s, %.1f um from both, clocked %.1f ps and %.1f ps after them" \
+  lappend ::chain_report [format "%s: between %s and %s, %.1f um from both, earliest clock arrival %.1f ps and %.1f ps after theirs" \
                             [plain $name] [plain [$previous getName]] [plain [$neighbour getName]] $span \
                             [expr {[clock_arrival $leaf] - [clock_arrival [pin_net $previous CLK]]}] \
                             [expr {[clock_arrival $leaf] - [clock_arrival [pin_net $neighbour CLK]]}]]

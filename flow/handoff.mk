@@ -73,7 +73,7 @@ handoff-views: $(HANDOFF_INPUTS)
 # The manifest is written on every call, since it names the commit. A view
 # that a revision writes in another stage than the base's is named in
 # HANDOFF_STAGES as REVISION/LEVEL/VIEW=STAGE, after the stage's log.
-HANDOFF_STAGES ?=
+HANDOFF_STAGES ?= eco/cce_top/netlist=eco_views eco/cce_top/spef=eco_views
 
 handoff: handoff-views
 	python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF) \

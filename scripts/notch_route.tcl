@@ -10,7 +10,7 @@ file mkdir $out
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(TOP_LEF)
-read_verilog tests/cases/notch_chip.v
+read_verilog tests/handoff/notch_chip.v
 link_design notch_chip
 
 # -----------------------------------------------------------------------------
