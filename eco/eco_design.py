@@ -14,7 +14,17 @@ SOURCE_FOLDERS = ("rtl/", "tb/", "tests/", "doc/", "model/")
 def moved(path, prefix):
     if isinstance(path, str) and path.startswith(SOURCE_FOLDERS):
         return f"{prefix}/{path}"
+    if isinstance(path, str) and path.startswith("+"):
+        return " ".join(moved_plusarg(word, prefix) for word in path.split(" "))
     return path
+
+
+# A bench plusarg that names a folder of the sources, such as +cases=tests/cases
+def moved_plusarg(word, prefix):
+    name, equals, value = word.partition("=")
+    if equals and value.startswith(SOURCE_FOLDERS):
+        return f"{name}={prefix}/{value}"
+    return word
 
 
 def rewrite(value, prefix):
