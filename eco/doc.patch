@@ -42,7 +42,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -593,10 +596,64 @@
+@@ -593,10 +596,65 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  
@@ -68,8 +68,8 @@
 +wraps. It and the select that follows it sit between the C3 minimum
 +(``best_size_q``, ``best_mode_q`` in the lane) and the C4 registers
 +(``mode_q`` in the lane, ``size_copy_q`` and ``mode_copy_q`` in the packer),
-+outside the offset loop. A RAW sector of the minimum is RAW for every N
-+above 0, and stays RAW with N of 0.
++outside the offset loop. A sector that the minimum already stores RAW stays
++RAW under every N.
 +
 +The lane formats the payload from ``mode_q`` alone, so a sector turned RAW is
 +formatted RAW (words 0 to 7, 64 units). The offset loop, the lane start
@@ -99,7 +99,8 @@
 +
 +A sector turned RAW grows by at most 6 units, and it is carried as any RAW
 +sector is, so a save keeps full rate at 2:1 overall and the restore latency
-+of section 4.4 is unchanged.
++of section 4.4 is unchanged. The bench run ``fallback`` measures both under
++N = 0, 2 and 7 (section 9.3).
 +
 +11.3 Writes and revisions
 +-------------------------
