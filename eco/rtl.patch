@@ -56,6 +56,20 @@
      end
    end
  
+--- a/rtl/cce_packer.sv
++++ b/rtl/cce_packer.sv
+@@ -119,9 +119,8 @@
+   // C4: centre copies of the lane choices
+   // ==========================================================================
+ 
+-  // lane_best_* come straight from the lanes' C3 registers. This plain
+-  // register path is where the raw-fallback change inserts its compare and
+-  // select, so nothing else is placed on it.
++  // lane_best_* come from the lanes' raw-fallback select after their C3
++  // registers.
+   logic [LANES*SIZE_BITS-1:0] size_copy_q;
+   logic [LANES*MODE_BITS-1:0] mode_copy_q;
+ 
 --- a/rtl/cce_partition.sv
 +++ b/rtl/cce_partition.sv
 @@ -186,6 +186,7 @@
