@@ -50,7 +50,8 @@ model-test-eco: eco-src
 # The change is made on the base's routed database by flow/functional_eco.tcl,
 # and the rest of the flow (fill, extraction, views, GDS) runs on the result
 # in the ECO build folder. The sub-make takes the finished files as given, so
-# it never rebuilds the base stages there.
+# it never rebuilds the base stages there, and the views that it builds are
+# removed first, since it would take them as newer than those files.
 ECO_PARTITION := $(ECO_BUILD)/cce_partition
 ECO_ROUTED    := $(ECO_PARTITION)/10_routed_repair.odb
 ECO_FINISHED  := $(ECO_PARTITION)/11_finish.odb $(ECO_PARTITION)/final.def $(ECO_PARTITION)/final.spef \
@@ -73,6 +74,7 @@ $(ECO_FINISHED) &: $(ECO_ROUTED) $(call stamp,flow/finish.tcl)
 	    || (tail -n 30 $(ECO_PARTITION)/logs/finish.log; exit 1)
 
 $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract/cce_partition_FF.lib &: $(ECO_FINISHED)
+	rm -rf $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract
 	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_partition $(addprefix -o ,$(ECO_FINISHED)) \
 	    $(ECO_PARTITION)/final.gds abstract
 
@@ -99,6 +101,7 @@ $(ECO_TOP_FINISHED) &: $(BUILD)/cce_top/11_finish.odb $(ECO_PARTITION)/abstract/
 	    || (tail -n 30 $(ECO_TOP)/logs/eco_views.log; exit 1)
 
 $(ECO_TOP)/final.gds: $(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds
+	rm -f $(ECO_TOP)/final.gds
 	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_top $(addprefix -o ,$(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds) \
 	    $(ECO_TOP)/final.gds
 
