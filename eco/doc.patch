@@ -1,3 +1,39 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -166,8 +166,8 @@
+ 0x1C     ``SAVE_GROUPS``       RO      0            9:0 groups stored by the last save
+ 0x20     ``RESTORE_UNITS``     RW      0            17:0 units of the stream to restore
+ 0x24     ``RESTORE_GROUPS``    RW      0            9:0 groups of the stream to restore
+-0x28     ``FALLBACK``          RO      0            reserved for the raw-fallback field;
+-                                                    reads zero, writes ignored
++0x28     ``FALLBACK``          RW      0x0000_0002  2:0 N, raw fallback: a sector whose best
++                                                    coded size is at least 65 - N is stored RAW
+ 0x2C     ``CREDITS``           RO      0            4:0 write credits in hand,
+                                                     12:8 read-request credits in hand
+ =======  ====================  ======  ===========  ==============================================
+@@ -182,6 +182,12 @@
+ so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
+ exceed 131,072, and a larger value is not checked.
+ 
++``FALLBACK`` holds N in bits 2:0, and bits 31:3 read zero and ignore writes.
++A sector stored RAW by the fallback has mode 0 and size 64 in its index
++record (specification section 11). A write takes effect in the cycle after
++the partition takes it, and firmware writes ``FALLBACK`` while the partition
++is idle. ``rst_n`` sets N to 2, and ``axi_rst_n`` leaves it as it is.
++
+ 5 Ordering and outcomes
+ =======================
+ 
+@@ -202,6 +208,9 @@
+ high word written with no low word since the last        the record takes the holding register's
+ record write                                             current value as its low word
+ ``save_start`` or ``restore_start`` while busy           ignored, ``start_error`` set
++``FALLBACK`` written while a save is busy                each sector is coded wholly under the old or
++                                                         the new N; which sectors take the new N is
++                                                         free
+ ``net_save_valid`` while no save is armed                not accepted (``net_save_ready`` low)
+ a save's next stream offered right after ``last``        not accepted until the next ``save_start``
+ credit pulses while ``mf_link_up`` is low                lost; the hub must not send them
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -86,11 +86,13 @@
@@ -42,7 +78,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -593,10 +596,65 @@
+@@ -593,10 +596,71 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  
@@ -64,8 +100,14 @@
 +is stored RAW with size 64. N is 2 after ``rst_n``, and ``axi_rst_n`` leaves
 +it as it is. Each partition has its own N.
 +
-+The compare is ``best_size_q + N >= 65``, formed in 8 bits so that no sum
-+wraps. It and the select that follows it sit between the C3 minimum
++The compare is ``best_size_q + N >= 65``. From 64 up it holds for any set bit
++of ``best_size_q[5:0]`` or a nonzero N, and below 64 only from 58 up. The
++register bank therefore keeps, beside N and written with it, a thermometer
++``fallback_steps_q``: step k (0 to 5) is set when N >= 7 - k, which is when a
++size of 58 + k takes the fallback, and bit 6 when N is nonzero. Each lane
++picks the step for ``best_size_q[2:0]``, so that the compare starts from
++registers and takes three levels of logic. It and the select that follows
++it sit between the C3 minimum
 +(``best_size_q``, ``best_mode_q`` in the lane) and the C4 registers
 +(``mode_q`` in the lane, ``size_copy_q`` and ``mode_copy_q`` in the packer),
 +outside the offset loop. A sector that the minimum already stores RAW stays
@@ -114,39 +156,3 @@
 +
 +The base revision reads ``FALLBACK`` as zero and ignores writes, which gives
 +the choice of N = 2.
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -166,8 +166,8 @@
- 0x1C     ``SAVE_GROUPS``       RO      0            9:0 groups stored by the last save
- 0x20     ``RESTORE_UNITS``     RW      0            17:0 units of the stream to restore
- 0x24     ``RESTORE_GROUPS``    RW      0            9:0 groups of the stream to restore
--0x28     ``FALLBACK``          RO      0            reserved for the raw-fallback field;
--                                                    reads zero, writes ignored
-+0x28     ``FALLBACK``          RW      0x0000_0002  2:0 N, raw fallback: a sector whose best
-+                                                    coded size is at least 65 - N is stored RAW
- 0x2C     ``CREDITS``           RO      0            4:0 write credits in hand,
-                                                     12:8 read-request credits in hand
- =======  ====================  ======  ===========  ==============================================
-@@ -182,6 +182,12 @@
- so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
- exceed 131,072, and a larger value is not checked.
- 
-+``FALLBACK`` holds N in bits 2:0, and bits 31:3 read zero and ignore writes.
-+A sector stored RAW by the fallback has mode 0 and size 64 in its index
-+record (specification section 11). A write takes effect in the cycle after
-+the partition takes it, and firmware writes ``FALLBACK`` while the partition
-+is idle. ``rst_n`` sets N to 2, and ``axi_rst_n`` leaves it as it is.
-+
- 5 Ordering and outcomes
- =======================
- 
-@@ -202,6 +208,9 @@
- high word written with no low word since the last        the record takes the holding register's
- record write                                             current value as its low word
- ``save_start`` or ``restore_start`` while busy           ignored, ``start_error`` set
-+``FALLBACK`` written while a save is busy                each sector is coded wholly under the old or
-+                                                         the new N; which sectors take the new N is
-+                                                         free
- ``net_save_valid`` while no save is armed                not accepted (``net_save_ready`` low)
- a save's next stream offered right after ``last``        not accepted until the next ``save_start``
- credit pulses while ``mf_link_up`` is low                lost; the hub must not send them

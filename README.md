@@ -8,51 +8,78 @@ fabric; on restore it locates each group through an index and expands it
 again. The top `cce_top` holds four hardened `cce_partition` blocks (8 x
 256x128 SRAMs each), the group index (8 x 256x64 SRAMs) and an AXI4-Lite
 port. The specification is doc/specification.rst, the ports and registers
-doc/interface.rst, and the review table doc/design_review.rst.
-Chip integration and the hand-off views (`make handoff`) are described in doc/integration.rst.
+doc/interface.rst, the review table doc/design_review.rst, and what chip
+integration needs is in doc/integration.rst.
 
 ![Routed partition (run route-10)](runs/cce_partition_routed.png)
 
-## Targets and results
+## Status
 
-The partition is **signed off** (SIGNOFF PASS, run signoff-10 on route-10); the top and so the design are **not**. Both levels are routed to GDS at full size
-with no router violation (partition route-10, top route-11a). The RTL is
-frozen at commit 7495368; the changes since touch the bench and simulation
-assertions only. Figures name their run in runs/README.rst; routed timing is
-the flow's own extraction.
+Two revisions ship: the base, and the raw-fallback change (`FALLBACK` field
+N, specification section 11 as patched by eco/), made as a functional ECO on
+the base's routed partition. The figures below come from the layouts of
+commit 2fcc96b's flow (partition route-10, top route-11a), which main
+rebuilds unchanged, and from the ECO runs of this commit's flow (eco-1);
+each names its run in runs/README.rst. Routed timing is the flow's own
+extraction unless a sign-off run is named.
+
+- Base partition: **signed off** (SIGNOFF PASS, run signoff-10).
+- ECO partition: SIGNOFF_ECO_PARTITION
+- Top, both revisions: **not signed off**. The top misses setup by 21.8 ps
+  (22.1 ps with the ECO views) in the flow and by 43.7 ps in flat timing,
+  and its whole sign-off has not finished on this machine (a 'tool:' row).
+- Release 1.0 has **not** been made: `make signoff` and `make handoff` have
+  not yet run from a clean checkout of a release commit.
+
+## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | +7.4 ps setup, +6.2 ps hold routed (flow) | route-10 |
-| Core clock at SS, top | 666.7 ps | -21.8 ps setup (restore data outputs), +5.6 ps hold routed; flat -43.7 ps setup (save inputs), +6.8 ps hold in both modes | route-11a |
-| Placed slack, both levels | no worse than -33 ps | partition 0.0 ps, top 0.0 ps | route-10, route-11a |
-| Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2 | goals-1 |
-| Restore throughput | 2 sectors per cycle | 2 (3.42 at LANES = 4, a listed miss) | goals-1 |
-| Restore latency | at most 11 cycles | 11 | goals-1 |
+| Core clock at SS, partition | 666.7 ps | base +7.4 ps setup, +6.2 ps hold; ECO +6.4 ps, +3.8 ps (routed, flow) | route-10, eco-1 |
+| Core clock at SS, top | 666.7 ps | -21.8 ps setup (restore data outputs), +5.6 ps hold; flat -43.7 ps setup (save inputs), +6.8 ps hold in both modes; with the ECO views -22.1 ps, +4.7 ps | route-11a, eco-1 |
+| Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 | goals-1, eco-bench |
+| Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
+| Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
 | Die area | partition at most 54,300 um2, top at most 461,500 um2 | 54,151 um2 (frozen outline), 460,475 um2 | route-10, goals-1 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
-| Partition utilization | 63% | 63% routed | route-10 |
-| SLVT share | at most 28% | 0.08% (partition), 0.00% (top) routed | route-10, route-11a |
-| Reserve into C4 size and mode registers | 250 ps | 347.5 ps routed (extracted) | route-10 |
-| Clock skew, partition | balanced, slew within 60 ps at TT | 38.4 ps at SS, 26.5 ps at TT, 33.5 ps slew at TT (extracted) | route-10 |
-| Clock skew, top | balanced to the partitions' insertion | 91.0 ps at SS, 66.3 ps at TT with the partitions' insertion (own limit 60 ps, a listed miss) | route-11a |
-| Router violations | none | partition 0, top 0; global overflow before detailed routing 4 and 33 gcell edges of 1 track (listed) | route-10, route-11a |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels | bench-3 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 20 of 20; top 28 of 30, 19 of 20; two survivors proved equivalent by hand | mutants-9e, mutants-9f |
-| Equivalence of final netlists | proved | both levels equivalent | route-10, route-11a |
-| Whole sign-off run | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks passed (setup +8.7 ps, hold +7.3 ps, DRC, LVS, IR drop, the constraint audit, gate-level runs, mutants); top: no whole run has finished, since the sign-off command's own process outgrew the machine's 47 GB in DRC (a 'tool:' row), and this session's --only runs of route-11a were ended by the memory guard | signoff-10, signoff-5, section 2.31 |
+| Utilization, SLVT share | 63%, at most 28% | 63%; 0.08% (partition), 0.00% (top) | route-10, route-11a |
+| Reserve into the C4 size and mode registers | 250 ps in the base | 336.6 ps base; 52.6 ps left after the change | route-10, eco-1 |
+| ECO size | at most 300 cells added or resized, 1% moved | 262 added, 0 resized, 0 moved, clock tree, pins and outline unchanged | eco-1 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | 38.4 ps at SS, 26.5 ps at TT, 33.5 ps slew at TT | route-10 |
+| Clock skew, top | balanced to the partitions' insertion | 91.0 ps at SS, 66.3 ps at TT (own limit 60 ps, a listed miss) | route-11a |
+| Router violations | none | 0 at both levels and in the ECO; global overflow before detailed routing 4 and 33 gcell edges of 1 track (listed) | route-10, route-11a, eco-1 |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels, both revisions | bench-3, eco-bench |
+| Mutants | 85% of 30, 70% of 20 in control | base: partition 28 of 30, 20 of 20; top 28 of 30, 19 of 20; ECO top 28 of 30, 19 of 20 | mutants-9e, mutants-9f, eco-bench |
+| Equivalence of final netlists | proved | base: both levels; ECO: EQUIV_ECO | route-10, route-11a, eco-1 |
+| Scan shift through every chain | passes | 23,895 registers (base), 23,912 (ECO) | route-10, eco-1 |
+| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition: SIGNOFF_ECO_SHORT; top: no whole run has finished (the sign-off command's own process outgrew the machine's 47 GB in DRC) | signoff-10, signoff-eco-1, signoff-5 |
+
+## Revisions
+
+The frozen RTL, bench and scripts build the base; `make eco-src` applies
+eco/*.patch (RTL, bench, model, specification and interface) to a copy under
+`build/eco/src`. `make eco-partition` makes the change on the base's routed
+database with `flow/functional_eco.tcl`, and `make eco-top` times the top
+again with the ECO partition's views, whose LEF is the base's, so the top's
+layout stays. `make equiv-final` proves a base netlist against the frozen
+RTL and `make equiv-eco` the ECO netlist against the patched RTL. The
+sign-off configurations take `-D variant=eco`; the ECO's own size targets
+are checked by `make check-eco` from the frozen check's figures.
 
 ## Test
 
     make test
 
-runs `signoff run --only lock,design,bench` on both levels. CI (.ci/run) also
-runs the model tests, mutants, the flow of both levels to GDS, the routed
-check, equivalence of both final netlists, the early sign-off on the placed
-designs, the floorplan check, the scan shift simulation and the four-state
-reset check. `make lanes2` and `make lanes4` run the stream tests at each
-lane count, and `make signoff` rebuilds every level and runs the whole
-sign-off.
+runs `signoff run --only lock,design,bench` on both levels, and `make
+test-eco` does the same for the ECO revision. CI (.ci/run) also runs the
+model tests, mutants, the flow of both levels to GDS, the routed check,
+equivalence of both final netlists, the early sign-off on the placed
+designs, the floorplan check, the scan shift simulation, the four-state reset
+check, and the ECO's bench, flow, proof and scan shift. `make signoff`
+rebuilds every level of both revisions, runs the whole sign-off of each and
+then the project's own checks (`make own-checks`). `make handoff` builds the
+hand-off views of both revisions with a manifest (doc/integration.rst,
+section 8).
 
 ## Tools
 
@@ -71,20 +98,14 @@ outputs, and flat timing -43.7 ps on the save inputs, whose flat reference is
 a partition register about 45 ps later than the top's own. The same offset
 gives the top 91.0 ps of clock skew at SS with the partitions' insertion. A
 register stage for the save inputs at the top was reviewed and not adopted
-as written (section 2.30); a trial of its placement in the south strip, or a
-shorter partition insertion, comes next. Global overflow before detailed
-routing is 4 gcell edges at the partition's south handshake pins and 33 at
-the top's notch corner, where the clock now enters; the detailed router
-leaves no violation there.
+as written (section 2.30). Global overflow before detailed routing is 4 gcell
+edges at the partition's south handshake pins and 33 at the top's notch
+corner; the detailed router leaves no violation there.
 
 The top's whole sign-off has not finished on this machine: in signoff-3 and
 signoff-5 the sign-off command's own process grew past 40 GB during DRC and
-the kernel ended it (a 'tool:' row). The sign-off command has not run the
-top's DRC to completion; the router's own count and `make check-routed`
-stand in. Two `--only` runs of the route-11a top beside the partition's run
-were ended by this session's memory guard, and one alone passed placement,
-grid and macros before it was stopped for this landing, so the top's sign-off
-slack, electrical and clock figures of this layout are not available
-(section 2.31). The partition's survivors 16
-and 28 are proved equivalent by hand, outside the sign-off command, which
-still counts them. The LANES = 4 misses stand.
+the kernel ended it (a 'tool:' row), and it was not tried again on the ECO
+top in this session. The router's own count and `make check-routed` stand in
+for the top's DRC. The partition's survivors 16 and 28 are proved equivalent
+by hand, outside the sign-off command, which still counts them. The LANES =
+4 misses stand. OPEN_ECO
