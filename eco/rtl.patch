@@ -1,16 +1,20 @@
 --- a/rtl/cce_compress_lane.sv
 +++ b/rtl/cce_compress_lane.sv
-@@ -15,6 +15,9 @@
+@@ -15,6 +15,13 @@
    input  logic                          save_hold,
    input  logic                          choice_hold,
  
-+  // Raw fallback: thermometer of N from the register bank
++  // Raw fallback: thermometer of N, written from the register bank on the
++  // free clock, since the lane's own clock stops while no save runs
++  input  logic                          free_clk,
++  input  logic                          rst_n,
++  input  logic                          fallback_write,
 +  input  logic [6:0]                    fallback_steps,
 +
    // Sector from the ingress
    input  logic                          group_valid,
    input  logic                          group_stored,
-@@ -263,15 +266,32 @@
+@@ -263,15 +270,41 @@
      end
    end
  
@@ -23,15 +27,24 @@
 +  // A sector whose best size saves fewer than N units over RAW is stored RAW,
 +  // that is when best_size_q + N >= 65. From 64 up that holds for any set bit
 +  // of best_size_q[5:0] or a nonzero N. Below 64 it holds only from 58 up,
-+  // where the register bank's thermometer of N gives the answer for each
-+  // size.
++  // where the lane's thermometer of N gives the answer for each size.
++  logic [6:0] fallback_steps_q;
 +  logic [7:0] fallback_step;
 +  logic       fallback_high;
 +  logic       fallback_low;
 +  logic       fallback;
 +
-+  assign fallback_step = {fallback_steps[5:0], 2'b00};
-+  assign fallback_high = (best_size_q[5:0] != 6'd0) || fallback_steps[6];
++  // Reset to the thermometer of N = 2
++  always_ff @(posedge free_clk) begin
++    if (!rst_n) begin
++      fallback_steps_q <= 7'b110_0000;
++    end else if (fallback_write) begin
++      fallback_steps_q <= fallback_steps;
++    end
++  end
++
++  assign fallback_step = {fallback_steps_q[5:0], 2'b00};
++  assign fallback_high = (best_size_q[5:0] != 6'd0) || fallback_steps_q[6];
 +  assign fallback_low  = (best_size_q[5:3] == 3'b111) && fallback_step[best_size_q[2:0]];
 +  assign fallback      = best_size_q[6] ? fallback_high : fallback_low;
 +  assign best_size = fallback ? SIZE_BITS'(RAW_UNITS) : best_size_q;
@@ -47,7 +60,7 @@
    // reads only mode_q, so a sector turned RAW is also formatted RAW.
    logic [MODE_BITS-1:0]   mode_q;
    logic [WORDS-1:0][31:0] c4_word;
-@@ -280,7 +300,7 @@
+@@ -280,7 +313,7 @@
  
    always_ff @(posedge clk) begin
      if (!choice_hold) begin
@@ -72,41 +85,47 @@
  
 --- a/rtl/cce_partition.sv
 +++ b/rtl/cce_partition.sv
-@@ -186,6 +186,7 @@
+@@ -186,6 +186,8 @@
    logic                               group_half;
    logic [LANES*SECTOR_BITS/32-1:0]    group_half_words;
    logic [LANES*SECTOR_BITS-1:0]       group_data;
-+  logic [6:0]                         fallback_steps;
++  logic                               fallback_write;
++  logic [6:0]                         fallback_write_steps;
    logic [LANES*SIZE_BITS-1:0]         lane_best_size;
    logic [LANES*MODE_BITS-1:0]         lane_best_mode;
    logic [LANES*3-1:0]                 lane_shift;
-@@ -220,6 +221,7 @@
+@@ -220,6 +222,10 @@
        .save_start       (save_start),
        .save_hold        (save_hold),
        .choice_hold      (choice_hold[lane]),
-+      .fallback_steps   (fallback_steps),
++      .free_clk         (clk),
++      .rst_n            (rst_n_tree),
++      .fallback_write   (fallback_write),
++      .fallback_steps   (fallback_write_steps),
        .group_valid      (group_valid),
        .group_stored     (group_stored),
        .group_half       (group_half),
-@@ -458,6 +460,7 @@
+@@ -458,6 +464,8 @@
      .restore_base        (restore_base),
      .restore_units       (restore_units),
      .restore_groups      (restore_groups),
-+    .fallback_steps      (fallback_steps),
++    .fallback_write      (fallback_write),
++    .fallback_write_steps (fallback_write_steps),
      .save_overflow_pulse (save_overflow_pulse),
      .save_units          (save_units),
      .save_groups         (save_groups),
 --- a/rtl/cce_partition_regs.sv
 +++ b/rtl/cce_partition_regs.sv
-@@ -24,6 +24,7 @@
+@@ -24,6 +24,8 @@
    output logic [ADDR_BITS-1:0]   restore_base,
    output logic [OFFSET_BITS-1:0] restore_units,
    output logic [9:0]             restore_groups,
-+  output logic [6:0]             fallback_steps,
++  output logic                   fallback_write,
++  output logic [6:0]             fallback_write_steps,
  
    // Engine status
    input  logic                   save_overflow_pulse,
-@@ -51,6 +52,7 @@
+@@ -51,6 +53,7 @@
    localparam logic [5:0] ADDR_SAVE_GROUPS     = 6'h07;
    localparam logic [5:0] ADDR_RESTORE_UNITS   = 6'h08;
    localparam logic [5:0] ADDR_RESTORE_GROUPS  = 6'h09;
@@ -114,18 +133,17 @@
    localparam logic [5:0] ADDR_CREDITS         = 6'h0B;
  
    // ==========================================================================
-@@ -112,6 +114,34 @@
+@@ -112,6 +115,32 @@
      end
    end
  
 +  // Raw-fallback field N, reset 2. It acts from the cycle after its write,
-+  // and firmware writes it while the partition is idle. The lanes read N as
-+  // a thermometer that is registered beside it, so that their select after
-+  // the C3 minimum starts from registers: step k is set when a best size of
-+  // 58 + k (bits 5:3 all set, bits 2:0 equal to k + 2) takes the fallback,
-+  // and the last bit is set when N is nonzero.
++  // and firmware writes it while the partition is idle. The lanes keep N as
++  // a thermometer in registers of their own, written with it, so that their
++  // select after the C3 minimum starts from registers: step k is set when a
++  // best size of 58 + k (bits 5:3 all set, bits 2:0 equal to k + 2) takes
++  // the fallback, and the last bit is set when N is nonzero.
 +  logic [2:0] fallback_q;
-+  logic [6:0] fallback_steps_q;
 +
 +  function automatic logic [6:0] thermometer(input logic [2:0] n);
 +    for (int k = 0; k < 6; k++) begin
@@ -134,22 +152,21 @@
 +    thermometer[6] = (n != 3'd0);
 +  endfunction
 +
++  assign fallback_write       = access && access_write && (access_addr == ADDR_FALLBACK);
++  assign fallback_write_steps = thermometer(access_wdata[2:0]);
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      fallback_q       <= 3'd2;
-+      fallback_steps_q <= thermometer(3'd2);
-+    end else if (access && access_write && (access_addr == ADDR_FALLBACK)) begin
-+      fallback_q       <= access_wdata[2:0];
-+      fallback_steps_q <= thermometer(access_wdata[2:0]);
++      fallback_q <= 3'd2;
++    end else if (fallback_write) begin
++      fallback_q <= access_wdata[2:0];
 +    end
 +  end
-+
-+  assign fallback_steps = fallback_steps_q;
 +
    // ==========================================================================
    // Start checks
    // ==========================================================================
-@@ -283,6 +313,7 @@
+@@ -283,6 +312,7 @@
        ADDR_SAVE_GROUPS:     read_value[9:0] = save_groups_q;
        ADDR_RESTORE_UNITS:   read_value[OFFSET_BITS-1:0] = restore_units_q;
        ADDR_RESTORE_GROUPS:  read_value[9:0] = restore_groups_q;

@@ -239,9 +239,9 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # Field N in the register bank
 # -----------------------------------------------------------------------------
-# N stays in the register bank, which alone reads it. Its thermometer, which
-# the lanes read every cycle, is registered beside each lane on a leaf of the
-# free clock: the bank lies over 150 um away in the corner of the cfg_ pins.
+# N stays in the register bank, which alone reads it. Each lane keeps its
+# thermometer in registers beside it, on a leaf of the free clock: the bank
+# lies over 150 um away in the corner of the cfg_ pins.
 set lanes [llength [dict keys [dict filter $instances key {g_compress_lane\[*\].u_lane.best_size_q\[0\]*}]]]
 if {$lanes < 1} {
   error "eco: no compressor lane"
@@ -397,10 +397,8 @@ proc reset_at {location name} {
   return [expr {$inverted ? [list $tap $other] : [list $other $tap]}]
 }
 
-# A register of the field: it holds its value unless the field is written,
-# and takes its reset value while the core reset is low. next_n is the
-# inverted value to be written. A register that two places read is cloned,
-# one copy at each with its own next-state gates.
+# A register of the field or its thermometer: it holds its value unless the
+# field is written, and takes its reset value while the core reset is low.
 set chain_inserts {}
 proc scan_register {name location} {
   set leaf      [leaf_for $location]
@@ -421,27 +419,22 @@ proc scan_register {name location} {
   return [list $flop $stored_n]
 }
 
-# inputs: for each copy a dict of its place and its write, keep, reset and
-# data nets
+# inputs: a dict of the register's place and its write, keep, reset and
+# data nets, the data inverted
 proc field_register {name inputs data reset_value} {
-  set outputs {}
-  foreach copy $inputs {
-    set ::anchor [dict get $copy place]
-    set copy_name [expr {[llength $outputs] ? "${name}_copy[llength $outputs]" : $name}]
-    lassign [scan_register $copy_name $::anchor] flop stored_n
-    set base   eco_fallback_register$::field_registers
-    set hold_n [gate AO22x1_ASAP7_75t_L ${base}_next_n [list A1 [dict get $copy write] A2 [dict get $copy $data] \
-                  B1 [dict get $copy keep] B2 $stored_n]]
-    lassign [dict get $copy reset] reset reset_low
-    if {$reset_value} {
-      set next [gate NAND2x1_ASAP7_75t_L ${base}_next [list A $reset B $hold_n]]
-    } else {
-      set next [gate NOR2x1_ASAP7_75t_L ${base}_next [list A $reset_low B $hold_n]]
-    }
-    connect $flop D $next
-    lappend outputs $stored_n
+  set ::anchor [dict get $inputs place]
+  lassign [scan_register $name $::anchor] flop stored_n
+  set base   eco_fallback_register$::field_registers
+  set hold_n [gate AO22x1_ASAP7_75t_L ${base}_next_n [list A1 [dict get $inputs write] A2 [dict get $inputs $data] \
+                B1 [dict get $inputs keep] B2 $stored_n]]
+  lassign [dict get $inputs reset] reset reset_low
+  if {$reset_value} {
+    set next [gate NAND2x1_ASAP7_75t_L ${base}_next [list A $reset B $hold_n]]
+  } else {
+    set next [gate NOR2x1_ASAP7_75t_L ${base}_next [list A $reset_low B $hold_n]]
   }
-  return $outputs
+  connect $flop D $next
+  return $stored_n
 }
 set field_registers 0
 
@@ -482,7 +475,7 @@ set bank_inputs [dict create place $bank_anchor write $write_field keep $keep_fi
                    reset [list $bank_reset $bank_reset_low] bit0 $data_n(0) bit1 $data_n(1) bit2 $data_n(2)]
 foreach bit {0 1 2} {
   set kind       [expr {$bit == 1 ? "SDFFE_PP1P" : "SDFFE_PP0P"}]
-  set stored_n   [field_register "u_regs.fallback_q\\\[$bit\\\]\$_${kind}_" [list $bank_inputs] bit$bit [expr {$bit == 1}]]
+  set stored_n   [field_register "u_regs.fallback_q\\\[$bit\\\]\$_${kind}_" $bank_inputs bit$bit [expr {$bit == 1}]]
   set anchor     $bank_anchor
   set stored     [gate INVx1_ASAP7_75t_L eco_fallback_answer$bit [list A $stored_n]]
 
@@ -522,13 +515,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   lappend lane_inputs $copy
 }
-foreach k {0 1 2 3 4 5 6} {
-  set kind [expr {$k >= 5 ? "SDFFE_PP1P" : "SDFFE_PP0P"}]
-  set lane 0
-  foreach stored_n [field_register "u_regs.fallback_steps_q\\\[$k\\\]\$_${kind}_" $lane_inputs step$k [expr {$k >= 5}]] {
-    set anchor [lindex $lane_anchors $lane]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach k {0 1 2 3 4 5 6} {
+    set kind     [expr {$k >= 5 ? "SDFFE_PP1P" : "SDFFE_PP0P"}]
+    set stored_n [field_register "g_compress_lane\\\[$lane\\\].u_lane.fallback_steps_q\\\[$k\\\]\$_${kind}_" \
+                    [lindex $lane_inputs $lane] step$k [expr {$k >= 5}]]
+    set anchor   [lindex $lane_anchors $lane]
     set step($lane,$k) [gate INVx2_ASAP7_75t_L eco_fallback_lane${lane}_step$k [list A $stored_n]]
-    incr lane
   }
 }
 
