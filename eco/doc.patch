@@ -101,14 +101,14 @@
 +it as it is. Each partition has its own N.
 +
 +The compare is ``best_size_q + N >= 65``. From 64 up it holds for any set bit
-+of ``best_size_q[5:0]`` or a nonzero N, and below 64 only from 58 up. The
-+register bank therefore keeps, beside N and written with it, a thermometer
-+``fallback_steps_q``: step k (0 to 5) is set when N >= 7 - k, which is when a
-+size of 58 + k takes the fallback, and bit 6 when N is nonzero. Each lane
-+picks the step for ``best_size_q[2:0]``, so that the compare starts from
-+registers and takes three levels of logic. It and the select that follows
-+it sit between the C3 minimum
-+(``best_size_q``, ``best_mode_q`` in the lane) and the C4 registers
++of ``best_size_q[5:0]`` or a nonzero N, and below 64 only from 58 up. Each
++lane therefore keeps a thermometer of N in registers of its own
++(``fallback_steps_q``), written on the free clock in the same cycle as N:
++step k (0 to 5) is set when N >= 7 - k, which is when a size of 58 + k takes
++the fallback, and bit 6 when N is nonzero. The lane picks the step for
++``best_size_q[2:0]``, so that the compare starts from registers and takes
++three levels of logic. The compare and the select that follow it sit between
++the C3 minimum (``best_size_q``, ``best_mode_q`` in the lane) and the C4 registers
 +(``mode_q`` in the lane, ``size_copy_q`` and ``mode_copy_q`` in the packer),
 +outside the offset loop. A sector that the minimum already stores RAW stays
 +RAW under every N.
