@@ -99,6 +99,7 @@ $(ECO_TOP_FINISHED) &: $(BUILD)/cce_top/11_finish.odb $(ECO_PARTITION)/abstract/
 	LEVEL=cce_top BUILD_DIR=$(ECO_TOP) BASE_DIR=$(BUILD)/cce_top $(ROUTE_CORNERS) FLOW_HOOKS=$(FLOW_HOOKS) \
 	    $(PNR) $(PNR_FLAGS) flow/eco_views.tcl > $(ECO_TOP)/logs/eco_views.log 2>&1 \
 	    || (tail -n 30 $(ECO_TOP)/logs/eco_views.log; exit 1)
+	cmp $(BUILD)/cce_top/final.def $(ECO_TOP)/final.def
 
 $(ECO_TOP)/final.gds: $(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds
 	rm -f $(ECO_TOP)/final.gds
