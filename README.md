@@ -24,7 +24,11 @@ each names its run in runs/README.rst. Routed timing is the flow's own
 extraction unless a sign-off run is named.
 
 - Base partition: **signed off** (SIGNOFF PASS, run signoff-10).
-- ECO partition: SIGNOFF_ECO_PARTITION
+- ECO partition: **not signed off**. Its whole sign-off run (signoff-eco-2)
+  passes 27 checks and fails two, both listed in signoff/pending: clock slew
+  at TT (104.9 ps against 60 ps on the new registers of lane 1, which joined
+  clock leaves over 100 um away), and the gate-level runs of the synthesized
+  netlist from one random start state.
 - Top, both revisions: **not signed off**. The top misses setup by 21.8 ps
   (22.1 ps with the ECO views) in the flow and by 43.7 ps in flat timing,
   and its whole sign-off has not finished on this machine (a 'tool:' row).
@@ -43,16 +47,16 @@ extraction unless a sign-off run is named.
 | Die area | partition at most 54,300 um2, top at most 461,500 um2 | 54,151 um2 (frozen outline), 460,475 um2 | route-10, goals-1 |
 | Partition cells | 72,000 planned | 116,318 at LANES = 2 | route-2 |
 | Utilization, SLVT share | 63%, at most 28% | 63%; 0.08% (partition), 0.00% (top) | route-10, route-11a |
-| Reserve into the C4 size and mode registers | 250 ps in the base | 336.6 ps base; 52.6 ps left after the change | route-10, eco-1 |
+| Reserve into the C4 size and mode registers | 250 ps in the base | 336.6 ps base; 50.2 ps left after the change | route-10, eco-1 |
 | ECO size | at most 300 cells added or resized, 1% moved | 262 added, 0 resized, 0 moved, clock tree, pins and outline unchanged | eco-1 |
-| Clock skew, partition | balanced, slew within 60 ps at TT | 38.4 ps at SS, 26.5 ps at TT, 33.5 ps slew at TT | route-10 |
+| Clock skew, partition | balanced, slew within 60 ps at TT | base 38.4 ps at SS, 26.5 ps at TT, 33.5 ps slew at TT; ECO 104.9 ps slew at TT on lane 1's new registers (a listed miss) | route-10, signoff-eco-2 |
 | Clock skew, top | balanced to the partitions' insertion | 91.0 ps at SS, 66.3 ps at TT (own limit 60 ps, a listed miss) | route-11a |
 | Router violations | none | 0 at both levels and in the ECO; global overflow before detailed routing 4 and 33 gcell edges of 1 track (listed) | route-10, route-11a, eco-1 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels, both revisions | bench-3, eco-bench |
 | Mutants | 85% of 30, 70% of 20 in control | base: partition 28 of 30, 20 of 20; top 28 of 30, 19 of 20; ECO top 28 of 30, 19 of 20 | mutants-9e, mutants-9f, eco-bench |
-| Equivalence of final netlists | proved | base: both levels; ECO: EQUIV_ECO | route-10, route-11a, eco-1 |
+| Equivalence of final netlists | proved | base: both levels; ECO partition against the patched RTL (`make equiv-eco`, 40 s) | route-10, route-11a, eco-1 |
 | Scan shift through every chain | passes | 23,895 registers (base), 23,912 (ECO) | route-10, eco-1 |
-| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition: SIGNOFF_ECO_SHORT; top: no whole run has finished (the sign-off command's own process outgrew the machine's 47 GB in DRC) | signoff-10, signoff-eco-1, signoff-5 |
+| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition: FAIL, 27 passed, clocks (slew 104.9 ps at TT) and gatesim (the synthesized netlist at start state seed 3) failed; top: no whole run has finished (the sign-off command's own process outgrew the machine's 47 GB in DRC) | signoff-10, signoff-eco-2, signoff-5 |
 
 ## Revisions
 
@@ -108,4 +112,16 @@ the kernel ended it (a 'tool:' row), and it was not tried again on the ECO
 top in this session. The router's own count and `make check-routed` stand in
 for the top's DRC. The partition's survivors 16 and 28 are proved equivalent
 by hand, outside the sign-off command, which still counts them. The LANES =
-4 misses stand. OPEN_ECO
+4 misses stand.
+
+The ECO stage joins lane 1's new registers to clock leaves 105 to 154 um
+away, which gives them 104.9 ps of clock slew at TT; placing each new
+register beside its leaf comes next. The ECO partition's sign-off run
+signoff-eco-2 also stops every gate-level run of
+the synthesized netlist at its third clock edge from start state seed 3, on
+the index's assertion that a bank takes no write and read in one cycle. By
+reasoning, not confirmed by a trace, the reset synchronizer's two plain
+assert stages start from a random state and can show the core reset
+released for one cycle, which the assertion's guard in the frozen RTL takes
+as a reset seen; the base carries the same guard. The ECO top has no
+sign-off run of its own. Release 1.0 has not been made.
