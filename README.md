@@ -19,8 +19,9 @@ Two revisions ship: the base, and the raw-fallback change (`FALLBACK` field
 N, specification section 11 as patched by eco/), made as a functional ECO on
 the base's routed partition. The figures below come from the layouts of
 commit 2fcc96b's flow (partition route-10, top route-11a), which main
-rebuilds unchanged, and from the ECO runs of this commit's flow (eco-1);
-each names its run in runs/README.rst. Routed timing is the flow's own
+rebuilds unchanged, and from the ECO stage of commit b418170 (eco-1,
+signoff-eco-2), which main also rebuilds unchanged; each names its run in
+runs/README.rst. Routed timing is the flow's own
 extraction unless a sign-off run is named.
 
 - Base partition: **signed off** (SIGNOFF PASS, run signoff-10).
