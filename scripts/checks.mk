@@ -16,7 +16,7 @@ CORNER        ?= SS
 # The report of a check is its log without the tool's notes on files read.
 CHECK_REPORT  := grep -v -E '^(read |wrote |generated-by|\[INFO )'
 
-.PHONY: vt-share clock-report flat-timing clock-arrivals
+.PHONY: vt-share clock-report flat-timing clock-arrivals clock-budget
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -114,3 +114,20 @@ clock-arrivals:
 	        first=$${first:-$$corner}; \
 	    done; \
 	done
+
+# -----------------------------------------------------------------------------
+# Clock latency budget
+# -----------------------------------------------------------------------------
+# Stage delays from the kit's Liberty and extraction rules, on the geometry
+# and clock wire of the routed layouts in BUDGET_BUILD.
+BUDGET_BUILD ?= $(BUILD)
+
+clock-budget:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/clock_budget.py --platform $(FLOW_HOME)/platforms/asap7 \
+	    --partition-def $(BUDGET_BUILD)/cce_partition/final.def \
+	    --partition-spef $(BUDGET_BUILD)/cce_partition/final.spef \
+	    --partition-lef $(BUDGET_BUILD)/cce_partition/abstract/cce_partition.lef \
+	    --top-def $(BUDGET_BUILD)/cce_top/final.def --top-spef $(BUDGET_BUILD)/cce_top/final.spef \
+	    > $(CHECKS_DIR)/clock_budget.txt
+	cat $(CHECKS_DIR)/clock_budget.txt
