@@ -395,6 +395,58 @@ the restore port has one more, enabled when a beat is loaded, because
 every pulse input (credits, read responses, index responses, configuration
 answers) are on the free clock.
 
+The clock trees of both levels are balanced H-shaped trees whose levels are
+set by the floorplan, with every level's buffer standing where its wire
+divides or where a long wire needs a repeater, so that no buffer only adds
+delay. Every clock cell is SLVT. Trunk and arm wires keep one free track on
+each side, and their width is the minimum, because the extraction rules
+give a wider wire the same resistance and capacitance. The latencies are
+derived in section 9.4.
+
+In the partition, a root buffer at the clock pin (northwest corner) drives a
+trunk to the centre with one repeater half way. From the centre, three
+levels of four arms reach 8 x 8 regions of 29.5 x 28.7 um, each arm with a
+buffer of its own at the node it leaves. In each region the clock gates
+stand beside their registers. The RTL keeps one gate for each gated group,
+and the layout clones it into copies of at most three leaves each in every
+region that holds registers of the group, while one buffer drives the
+free-clock leaves. A copy's clock therefore arrives one leaf stage (about
+30 ps at SS) before its registers, and each gate's enable reaches its
+copies through a buffer tree of its own. A leaf buffer drives a cluster of
+24 registers. Each SRAM clock pin has a leaf buffer of its own on the
+free-clock driver of its region. The levels are given below.
+
+=================  ======================  ======  ======  ======================
+Level              Cell                    Count   Wire    Layers
+                                                   (um)
+=================  ======================  ======  ======  ======================
+Root at the pin    BUFx24                  1       115     M6, M5
+Trunk repeater     BUFx24                  1       115     M5, M6
+Centre arms        BUFx24                  4       116     M6, M5
+Quadrant arms      BUFx16f                 16      58      M6, M5
+Sub-quadrant arms  BUFx12f                 64      29      M4, M5
+Gate copies        ICGx5, 3 leaves each    307     51      M4, M5
+Free drivers       BUFx12f, 8 leaves each  128     88      M4, M5
+Leaves             BUFx12f, 24 registers   996     22      M2, M3
+SRAM leaves        BUFx24                  8       5       M4
+=================  ======================  ======  ======  ======================
+
+At the top, the clock enters at the foot of the notch. A root buffer there
+drives a 117 um feed along the fabric strip to the point midway between the
+four partition clock pins. Two arm buffers drive 128 um arms west and east
+to the midpoints of the two pin pairs, where six branch buffers each drive
+123 um, four to the partition pins and two to the roots of the top's own
+registers. Each partition pin is therefore 368.6 um of wire from the port,
+which is also the direct distance to partition 0's pin, so the balance
+costs no wire. The feed, arms and branches run on M6 in the fabric strip,
+with their drops on M7. The top's own registers and SRAMs (6,134 clock
+pins in the west arm and the fabric strip) hang from the two own roots, each
+the partition's tree over one half of the west arm (296 x 210 um). They are
+balanced to the partitions' registers within 10 ps at SS and FF, so that the
+port budgets' reference is the same register whether the top is timed flat
+or on the partitions' views. ``axi_clk`` is delayed at its root to follow
+``clk``.
+
 7.2 Resets
 ----------
 
@@ -468,11 +520,11 @@ side along the south edge with 10 um channels that hold no cells. Network
 ports lie on the south edge under their partitions, behind a 15 um strip of
 port buffers. Memory-fabric ports lie on the two notch edges and AXI4-Lite
 ports on the west edge. The core clock enters at the foot of the notch, the
-point of the edge nearest the four partitions' clock pins, and its trunk
-buffers stand 150 um apart. Partitions 0 and 1 are mirrored (MY), so that every
-partition has its control corner nearest the centre. The west arm holds the
-index bank pairs beside their partitions' control corners, the AXI4-Lite
-slave, the configuration bus and the fabric pipes.
+point of the edge nearest the four partitions' clock pins (section 7.1).
+Partitions 0 and 1 are mirrored (MY), so that every partition has its
+control corner nearest the centre. The west arm holds the index bank pairs
+beside their partitions' control corners, the AXI4-Lite slave, the
+configuration bus and the fabric pipes.
 
 Inside a partition the network pins are on the south edge, with the 256-bit
 slice of each sector under its lane. The lanes stand as columns in the south
@@ -567,6 +619,169 @@ cycles for partitions 2 and 3 (pin register and window write), and 4 for
 partitions 0 and 1 (with the two stages of the fabric pipe). The figure
 therefore includes the three cycles in which the record read is issued, and
 bounds the latency of section 4.4 from above.
+
+9.4 Clock latency
+-----------------
+
+A port path is timed from the register nearest the mean clock arrival and
+shares none of its clock path with it, so it pays about 13% of the clock
+latency at SS: 5% for the late launch, 5% for the early capture and about
+3% because the early analysis loads each pin with the low end of its
+capacitance range. The latency of each level is therefore derived from the
+kit's data. Every figure in this section is an estimate from ``make
+clock-budget BUDGET_BUILD=<build>`` (``scripts/clock_budget.py``) on the
+routed partition of run route-10 and the routed top of run route-11a, which
+give the geometry and the extracted capacitance of the clock wire now in
+place. Measured figures will come from the layout runs of the trees of
+section 7.1.
+
+The rising delay and output slew of the candidate clock cells at a 20 ps
+input slew are given below, from the SS and FF Liberty (ps, delay / slew).
+
+==================  ======  ======  ===========  ===========  ===========
+Cell                Corner  Input   10 fF        20 fF        60 fF
+                            (fF)
+==================  ======  ======  ===========  ===========  ===========
+``BUFx12f`` LVT     SS      2.26    23.1 / 16.3  28.0 / 26.5  46.2 / 68.4
+``BUFx12f`` SLVT    SS      2.34    19.2 / 14.9  23.3 / 23.7  38.8 / 60.4
+``BUFx16f`` LVT     SS      2.26    24.8 / 15.3  28.8 / 23.3  43.2 / 56.3
+``BUFx16f`` SLVT    SS      2.34    20.9 / 14.4  24.2 / 21.2  36.6 / 50.2
+``BUFx24`` LVT      SS      2.27    28.5 / 16.1  31.5 / 22.3  42.8 / 47.7
+``BUFx24`` SLVT     SS      2.35    24.4 / 15.7  26.9 / 21.2  36.5 / 43.7
+``ICGx5`` LVT       SS      2.13    34.7 / 30.8  45.6 / 53.5  87.0 / 146.2
+``ICGx5`` SLVT      SS      2.20    28.7 / 27.0  37.8 / 46.5  72.8 / 126.8
+``BUFx12f`` SLVT    FF      2.83    12.3 / 9.2   14.6 / 13.9  22.8 / 34.2
+``BUFx24`` SLVT     FF      2.84    16.8 / 11.3  18.2 / 14.7  24.0 / 29.0
+``ICGx5`` SLVT      FF      2.59    17.5 / 14.5  22.0 / 24.2  39.3 / 64.2
+==================  ======  ======  ===========  ===========  ===========
+
+A stage of about 23 ps at SS is therefore a ``BUFx12f`` with at most about
+10 fF (LVT) or 20 fF (SLVT), and the clock gate is the slowest cell of the
+tree at any load. A register's clock pin (``SDFHx1``) takes 0.46 fF and an
+SRAM's 25 fF.
+
+The resistance and capacitance of the clock layers are read from the kit's
+extraction rules, on test wires of 50 um between orthogonal wires on every
+second track of the layers below and above. They are given below (ohm/um
+and fF/um), with the spacing to a neighbour on each side in multiples of
+the minimum, and the capacitance of the clock nets of route-10 (M4 to M6)
+and route-11a (M7).
+
+=====  ==========  ==========  ======  ======  ======  ==============
+Layer  Width (nm)  R           C 1x    C 2x    C 3x    C, clock nets
+=====  ==========  ==========  ======  ======  ======  ==============
+M4     24          18.0        0.247   0.159   0.130   0.155
+M5     24          19.0        0.250   0.160   0.131   0.138
+M6     32          11.9        0.267   0.161   0.130   0.157
+M7     32          12.5        0.267   0.163   0.130   0.110
+=====  ==========  ==========  ======  ======  ======  ==============
+
+The rules hold one width per layer, so a wire of the next legal width (120 nm
+on M4 and M5, 160 nm on M6 and M7) extracts with exactly the resistance and
+capacitance of a minimum wire, and twice the minimum width is not a legal
+width at all. A wider clock wire therefore gains nothing at sign-off, and
+only spacing is used. On the track grid a rule of twice the minimum spacing
+leaves one free track on each side, which is the 3x column (0.13 fF/um).
+
+Each stage is taken as the cell's delay at its net's whole load and its input
+slew, plus the Elmore delay of its wire to the farthest pin, which is the
+timer's own wire model, with a via stack at each end of the net. The slew at
+the far end adds ln 9 times the Elmore delay in quadrature. On route-7's
+trunk of nine single-load ``BUFx12f`` about 60 um apart this gives 28.7 to
+30.2 ps a stage at SS and 19.6 to 20.7 ps at FF, against the 29.2 and
+18.3 ps measured (runs/README.rst, section 2.25).
+
+The partition's clock pin is at (0.04, 226.14) um, 229.6 um from the centre
+and 462 um from the farthest register, and every register of a balanced
+tree is clocked as late as that one. At the top the port is at (595.74,
+256.38) um and the partition pins at x = 242.2, 488.5, 498.6 and 744.8 um
+(y = 241.3 um), each 368.6 um of wire from the port on the tree of section
+7.1. The stages of the partition's tree to a gated register are given below
+(SLVT, ps).
+
+======================  ========  =======  =======  =======  =======  =======
+Stage                   Cell      Load     SS cell  SS wire  FF cell  FF wire
+                                  (fF)
+======================  ========  =======  =======  =======  =======  =======
+Root at the pin         BUFx24    17.3     26.2     18.7     17.9     19.6
+Trunk repeater          BUFx24    24.3     32.8     32.0     22.0     35.8
+Centre arm              BUFx24    24.5     36.7     32.6     24.7     36.4
+Quadrant arm            BUFx16f   16.9     30.3     13.5     19.9     15.5
+Sub-quadrant arm        BUFx12f   14.8     23.6     8.6      15.2     9.9
+Gate copy, 3 leaves     ICGx5     13.6     33.2     3.0      20.3     3.3
+Leaf, 24 registers      BUFx12f   15.1     23.4     7.5      13.6     7.5
+Pin to register                            206.1    115.8    133.6    128.0
+======================  ========  =======  =======  =======  =======  =======
+
+The stages of the top's tree to a partition pin are given below (SLVT, ps).
+The port stage is the clock input's driving cell, as route-7 measured it.
+
+======================  ========  =======  =======  =======  =======  =======
+Stage                   Cell      Load     SS cell  SS wire  FF cell  FF wire
+                                  (fF)
+======================  ========  =======  =======  =======  =======  =======
+Port                    --        2.6      21.3     0.5      11.3     0.6
+Root at the port        BUFx24    20.0     26.8     19.7     18.4     21.3
+Middle arm              BUFx24    23.7     33.0     26.6     22.1     29.2
+Branch to the pin       BUFx24    18.6     33.8     17.7     22.6     18.6
+Port to pin                                115.0    64.5     74.5     69.6
+======================  ========  =======  =======  =======  =======  =======
+
+The latency of each level is given below against the plan's budget and the
+present trees: route-7's partition (runs/README.rst, section 2.25) and the
+top's clock at the notch on route-7's placement (section 2.28), 206 to
+222 ps to the pins at SS. The LVT column is the same trees with LVT cells.
+
+======================  ===========  ===============  ===============  ===============
+Path                    Plan, SS     SLVT, SS / FF    LVT, SS / FF     Present, SS / FF
+======================  ===========  ===============  ===============  ===============
+Port to partition pin   about 130    179.5 / 144.1    197.2 / 151.0    214 / 157
+Pin to registers        about 220    321.9 / 261.6    365.2 / 277.5    388.4 / 238.8
+Port to registers       about 350    501.4 / 405.7    562.5 / 428.5    602.4 / 395.8
+======================  ===========  ===============  ===============  ===============
+
+The plan's budget cannot be met in this floorplan by the structure of the
+trees. The wire alone costs 116 ps at SS on the partition's 462 um from the
+northwest pin to the farthest register and 65 ps on the top's 369 um, and
+it does not shrink at FF, because one extraction serves every corner. With
+a stage every 115 um each stage takes 45 to 70 ps, far from 23 ps.
+Route-7's partition tree (about 15 stages, 344 ps of cells and 44 ps of
+wire at SS) lies close to the same optimum, since its single-load buffers
+are repeaters at most 60 um apart: taking them out moves delay from the
+cells into the wire, which gains little at SS and loses at FF. Most of the gain therefore
+comes from the SLVT clock cells, about 1,500 in a partition, which is far
+inside the 28% share. The SLVT figures above are the latency budget of both
+levels, about 180 ps to each partition pin and 322 ps inside the partition
+at SS, with the balance rules below.
+
+The free-clock registers come 9.9 ps (SS) and 5.7 ps (FF) before the gated
+ones, the top's own registers 8.7 and 1.1 ps before them, and an SRAM 8.6
+and 7.4 ps after a register of the same region. Each is trimmed at its own
+region driver to within 10 ps of the partitions' gated registers at SS and
+FF. Because wire does not scale with the corner, a branch balanced at SS
+alone can be off at FF, so a trim keeps the branch's own mix of cells and
+wire.
+
+The gain of the port paths at 13% of the latency removed is given below
+(ps, SLVT trees against the present ones).
+
+==========  ======  =======  ======  =======  ======================
+Level       Corner  Before   Plan    Less     Gain of each port path
+==========  ======  =======  ======  =======  ======================
+Partition   SS      388.4    321.9   66.5     8.6
+Top         SS      602.4    501.4   101.0    13.1
+Partition   FF      238.8    261.6   -22.8    -3.0
+Top         FF      395.8    405.7   -9.9     -1.3
+==========  ======  =======  ======  =======  ======================
+
+On route-11a the save inputs and the restore outputs are 20.8 ps short
+together at SS, and the SLVT trees give each of them about 13 ps, 26 ps
+together. At FF the latency grows by 10 to 23 ps, because wire rises to
+about half of it, and hold loses 1 to 3 ps. With LVT cells the same trees
+gain only 3 to 5 ps a port path at SS and lose 4 to 5 ps at FF. Flat timing
+of route-11a misses by 43.7 ps mostly because the top's own registers are
+clocked about 45 ps before the partitions'; the 10 ps balance takes back
+about 35 ps of that whatever the latency.
 
 10 Sizing
 =========
