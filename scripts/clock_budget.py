@@ -438,11 +438,11 @@ class Wire:
 # Wire length, load and Elmore delay to the farthest pin of one stage's net
 def net_load(kind, size, loads, wire):
     if kind == "point":
-        (length,), count = size, len(loads)
+        (length,) = size
         total = length
         elmore = wire.r * length * (wire.c * length / 2 + loads[0]) * 1e-3
     elif kind == "cluster":
-        (length,), count = size, len(loads)
+        (length,) = size
         total = length
         elmore = wire.r * length * (wire.c * length + sum(loads)) / 2 * 1e-3
     elif kind == "fishbone":
