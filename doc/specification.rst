@@ -395,44 +395,44 @@ the restore port has one more, enabled when a beat is loaded, because
 every pulse input (credits, read responses, index responses, configuration
 answers) are on the free clock.
 
-The clock trees of both levels are balanced H-shaped trees whose levels are
-set by the floorplan, with every level's buffer standing where its wire
-divides or where a long wire needs a repeater, so that no buffer only adds
-delay. Every clock cell is SLVT. Trunk and arm wires keep one free track on
-each side, and their width is the minimum, because the extraction rules
-give a wider wire the same resistance and capacitance. The latencies are
-derived in section 9.4.
+The clock tree of each level starts with a trunk from its clock input to
+the middle of its sinks, with a buffer where a long wire needs a repeater or
+where the wire divides, so that no buffer only adds delay. Every clock cell
+is SLVT. Trunk wires keep one free track on each side, and their width is
+the minimum, because the extraction rules give a wider wire the same
+resistance and capacitance. The latencies are derived in section 9.4.
 
 In the partition, a root buffer at the clock pin (northwest corner) drives a
-trunk to the centre with one repeater half way. From the centre, three
-levels of four arms reach 8 x 8 regions of 29.5 x 28.7 um, each arm with a
-buffer of its own at the node it leaves. In each region the clock gates
-stand beside their registers. The RTL keeps one gate for each gated group,
-and the layout clones it into copies of at most three leaves each in every
-region that holds registers of the group, while one buffer drives the
-free-clock leaves. A copy's clock therefore arrives one leaf stage (about
-30 ps at SS) before its registers, and each gate's enable reaches its
-copies through a buffer tree of its own. A leaf buffer drives a cluster of
-24 registers. Each SRAM clock pin has a leaf buffer of its own on the
-free-clock driver of its region. The levels are given below.
+trunk to the centre of the core, with a repeater about every 76 um and the
+last buffer at the centre. From the centre, the flow's tree builder makes
+balanced levels down to leaf clusters of at most 32 registers within 50 um.
+The RTL keeps one clock gate for each gated group, and the layout splits it
+into copies beside groups of at most 32 of its registers, each group at most
+40 um across (half the perimeter of its box). A copy therefore drives its
+registers directly and is clocked as a leaf buffer is, and its enable
+reaches the copies through a buffer tree of its own. Each SRAM clock pin has
+a leaf buffer of its own beside it, fed from the net of the nearest register
+leaf. The levels are given below.
 
-=================  ======================  ======  ======  ======================
-Level              Cell                    Count   Wire    Layers
-                                                   (um)
-=================  ======================  ======  ======  ======================
-Root at the pin    BUFx24                  1       115     M6, M5
-Trunk repeater     BUFx24                  1       115     M5, M6
-Centre arms        BUFx24                  4       116     M6, M5
-Quadrant arms      BUFx16f                 16      58      M6, M5
-Sub-quadrant arms  BUFx12f                 64      29      M4, M5
-Gate copies        ICGx5, 3 leaves each    307     51      M4, M5
-Free drivers       BUFx12f, 8 leaves each  128     88      M4, M5
-Leaves             BUFx12f, 24 registers   996     22      M2, M3
-SRAM leaves        BUFx24                  8       5       M4
-=================  ======================  ======  ======  ======================
+==================  ======================  ==============================
+Level               Cell                    Placement
+==================  ======================  ==============================
+Root at the pin     ``BUFx12f``             at the clock pin
+Trunk repeaters     ``BUFx12f``, 2          about 76 um apart, one free
+                                            track on each side of the wire
+Centre              ``BUFx12f``             at the centre of the core
+Branch levels       ``BUFx6f`` to           the tree builder's, 4 levels
+                    ``BUFx24``              below the centre
+Gate copies         ``ICGx8DC``             beside at most 32 registers
+Leaves              ``BUFx6f`` to           beside at most 32 registers
+                    ``BUFx24``
+SRAM leaves         as the register leaf    beside the SRAM clock pin
+==================  ======================  ==============================
 
-At the top, the clock enters at the foot of the notch. A root buffer there
-drives a 117 um feed along the fabric strip to the point midway between the
+At the top, the tree below is planned and not yet built by the flow, which
+still builds the top's tree from the clock port with the tree builder alone.
+The clock enters at the foot of the notch. A root buffer there drives a
+117 um feed along the fabric strip to the point midway between the
 four partition clock pins. Two arm buffers drive 128 um arms west and east
 to the midpoints of the two pin pairs, where six branch buffers each drive
 123 um, four to the partition pins and two to the roots of the top's own

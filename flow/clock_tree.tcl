@@ -31,11 +31,43 @@ puts "clock tree: [llength $srams] SRAM clock pins set aside"
 # -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -no_inverters \
-                     -sink_clustering_size $cts(cluster_size) \
-                     -sink_clustering_max_diameter $cts(cluster_diameter) \
-                     -distance_between_buffers $cts(buffer_distance) \
-                     -max_skew $cts(max_skew)
+# A level with a planned tree (cts(tiles)) gets its trunk, upper levels and
+# gate copies by script, and the tree builder makes the leaf levels below the
+# taps. Other levels are built by the tree builder from the clock ports.
+if {[info exists cts(tiles)]} {
+  source flow/clock_plan.tcl
+
+  set root [[$block findBTerm $cts(port)] getNet]
+  plan_tiles $cts(tiles)
+  clone_gates $root $cts(gate_cell) $cts(gate_registers) $cts(gate_span) $reports/clock_gates.rpt
+  set taps [build_upper_tree $cts(port) [list pitch $cts(trunk_pitch) trunk $cts(trunk_buffer) \
+                                              split $cts(split) levels $cts(levels)] $reports/clock_taps.rpt]
+  global_connect
+
+  # The trunk's wires keep a free track on each side, which cuts their
+  # capacitance by about half. A wider wire gains nothing, since the
+  # extraction rules hold one width per layer.
+  create_ndr -name clock_trunk -spacing $cts(trunk_rule)
+  foreach net $plan(trunk_nets) {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+
+  # The tree's own cells may be of a flavour that repair does not use.
+  unset_dont_use $cts(buffers)
+  clock_tree_synthesis -clk_nets [lmap net $taps { $net getName }] \
+                       -buf_list $cts(buffers) -no_inverters \
+                       -sink_clustering_size $cts(cluster_size) \
+                       -sink_clustering_max_diameter $cts(cluster_diameter) \
+                       -distance_between_buffers $cts(buffer_distance) \
+                       -max_skew $cts(max_skew)
+  set_dont_use $design(dont_use)
+} else {
+  clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -no_inverters \
+                       -sink_clustering_size $cts(cluster_size) \
+                       -sink_clustering_max_diameter $cts(cluster_diameter) \
+                       -distance_between_buffers $cts(buffer_distance) \
+                       -max_skew $cts(max_skew)
+}
 
 # Leaf nets below a clock net: nets of tree buffers that reach register clock
 # pins, without passing a clock gate.
@@ -112,29 +144,6 @@ foreach entry $srams {
 }
 close $joined
 global_connect
-
-# -----------------------------------------------------------------------------
-# Clock gates clocked late on purpose
-# -----------------------------------------------------------------------------
-# A gate at the root of a large branch is clocked long before its registers,
-# which leaves its enable little time. In run route-8 the restore data gate
-# (1,024 registers) was clocked 197 ps before the mean at SS, and its enable,
-# net_restore_ready through three cells, missed by 8.5 ps, while its
-# registers' paths had 19.8 ps of setup (to the ports) and 26.1 ps of hold in
-# hand. Each gate listed in cts(late_gates) gets a buffer in front of its
-# clock pin, which moves it and its branch later by that buffer's delay.
-if {[info exists cts(late_gates)]} {
-  foreach {gate master} $cts(late_gates) {
-    set pin [get_pins -quiet $gate/CLK]
-    if {![llength $pin]} {
-      error "clock tree: no clock gate $gate"
-    }
-    set buffer [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name late_gate_buffer \
-                              -net_name late_gate_net]
-    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-    puts "clock tree: $gate clocked behind [get_full_name $buffer] ($master)"
-  }
-}
 
 # -----------------------------------------------------------------------------
 # Timing on the tree

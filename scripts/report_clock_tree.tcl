@@ -248,8 +248,15 @@ foreach clock [all_clocks] {
   puts [table_row $clock_name "  gated branch" [dict get $latency gated]]
   puts [table_row $clock_name "SRAM clock pins" [dict get $latency sram]]
   puts [table_row $clock_name "clock gate inputs" [dict get $latency gate]]
+  # Gates split into copies beside their registers are counted by original.
   if {[llength $gates]} {
-    puts "  $clock_name gates: [lsort $gates]"
+    set originals [dict create]
+    foreach gate $gates {
+      dict incr originals [regsub {_copy_[0-9]+$} $gate ""]
+    }
+    dict for {gate count} $originals {
+      puts [format "  %s gate %s: %d cells" $clock_name $gate $count]
+    }
   }
 
   set lows  [concat [dict get $latency register] [dict get $latency sram]]

@@ -145,14 +145,28 @@ set repair(keep_port_buffers) 1
 # -----------------------------------------------------------------------------
 set cts(sram_masters)         fakeram_256x128
 set cts(sram_clock_pin)       clk
-set cts(root_buffer)          BUFx12f_ASAP7_75t_L
-set cts(buffers)              {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(cluster_size)         24
-set cts(cluster_diameter)     40
+# The planned tree (specification, section 7.1): a trunk from the clock pin at
+# the northwest corner to the centre, a buffer every 80 um or less, the tree
+# builder's balanced levels below the centre, and gate copies beside groups
+# of at most 32 registers, each clocked like a leaf buffer. The tree's cells
+# are SLVT, since at SS a BUFx12f stage is 18% faster than in LVT and the
+# tree is under 1% of the cells.
+set cts(port)                 clk
+set cts(tiles)                1
+set cts(split)                4
+set cts(levels)               {}
+set cts(trunk_buffer)         BUFx12f_ASAP7_75t_SL
+set cts(trunk_pitch)          80
+set cts(trunk_rule)           {M4:M6 *2}
+set cts(gate_cell)            ICGx8DC_ASAP7_75t_SL
+set cts(gate_registers)       32
+set cts(gate_span)            40
+set cts(buffers)              {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                              BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(cluster_size)         32
+set cts(cluster_diameter)     50
 set cts(max_skew)             20
-set cts(buffer_distance)      60
-# The restore data gate is clocked one buffer later (clock_tree.tcl).
-set cts(late_gates)           {u_restore_egress.u_data_gate.u_icg BUFx4f_ASAP7_75t_L}
+set cts(buffer_distance)      150
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
