@@ -259,30 +259,43 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc centre_of {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 # Leaves of the free clock that drive scan registers alone (no clock gate
-# or memory), nearest first
+# or memory), nearest first, each with its number of sinks and their centre
 proc free_leaves {location} {
   set leaves {}
   foreach net [$::block getNets] {
-    if {![string match clknet_leaf_*_clk [$net getName]]} continue
+    if {![string match clknet_leaf_* [$net getName]]} continue
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
     if {![llength $sinks] || [llength [lsearch -all -inline -not -glob [lmap inst $sinks {[$inst getMaster] getName}] SDF*]]} continue
-    lappend leaves [list [distance [centre $sinks] $location] [llength $sinks] $net]
+    set middle [centre $sinks]
+    lappend leaves [list [distance $middle $location] [llength $sinks] $net $middle]
   }
   return [lsort -real -index 0 $leaves]
 }
 
-# The nearest leaf with room for one more sink. Each leaf takes one new
-# register at most, and only below 23 sinks: a full leaf of 25 given two more
-# in a trial slowed its clock edge from 33 to 51 ps, and every path from its
-# registers by 20 ps.
+# The nearest leaf with room, and the centre of its sinks, where the new
+# register stands. A leaf takes at most four new registers and stays within
+# the tree's cluster size, so that a lane's registers share two leaves near
+# it: in signoff-eco-2 lane 1's registers stood at the
+# lane, up to 154 um from their leaves' sinks, and their clock edge at TT
+# took 104.9 ps.
 proc leaf_for {location} {
   foreach entry [free_leaves $location] {
-    lassign $entry d sinks net
+    lassign $entry d sinks net middle
     set added [expr {[dict exists $::leaf_added [$net getName]] ? [dict get $::leaf_added [$net getName]] : 0}]
-    if {$sinks < 23 && !$added} {
+    if {$sinks + $added < $::cts(cluster_size) && $added < 4} {
       dict set ::leaf_added [$net getName] [expr {$added + 1}]
-      return $net
+      return [list $net $middle]
     }
   }
   error "eco: no free clock leaf near $location"
@@ -400,8 +413,7 @@ proc reset_at {location name} {
 # A register of the field or its thermometer: it holds its value unless the
 # field is written, and takes its reset value while the core reset is low.
 set chain_inserts {}
-proc scan_register {name location} {
-  set leaf      [leaf_for $location]
+proc scan_register {name location leaf} {
   lassign [chain_place $location $leaf] neighbour previous span
   set flop      [new_cell SDFHx1_ASAP7_75t_R $name]
   lappend ::chain_report [format "%s: between %s and %s, %.1f um from both, earliest clock arrival %.1f ps and %.1f ps after theirs" \
@@ -421,9 +433,12 @@ proc scan_register {name location} {
 
 # inputs: a dict of the register's place and its write, keep, reset and
 # data nets, the data inverted
-proc field_register {name inputs data reset_value} {
-  set ::anchor [dict get $inputs place]
-  lassign [scan_register $name $::anchor] flop stored_n
+proc field_register {name inputs data reset_value {chosen {}}} {
+  if {![llength $chosen]} {
+    set chosen [leaf_for [dict get $inputs place]]
+  }
+  lassign $chosen leaf ::anchor
+  lassign [scan_register $name $::anchor $leaf] flop stored_n
   set base   eco_fallback_register$::field_registers
   set hold_n [gate AO22x1_ASAP7_75t_L ${base}_next_n [list A1 [dict get $inputs write] A2 [dict get $inputs $data] \
                 B1 [dict get $inputs keep] B2 $stored_n]]
@@ -496,8 +511,15 @@ foreach k {0 1 2 3 4 5 6} {
   set far_step_n($k) [gate BUFx8_ASAP7_75t_L eco_fallback_far_step$k [list A $step_n($k)]]
 }
 set lane_inputs {}
+# Each lane's seven registers take the leaves nearest to it, and its last
+# buffers stand at the centre of those leaves.
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set spot   [lindex $lane_anchors $lane]
+  set chosen {}
+  foreach k {0 1 2 3 4 5 6} {
+    lappend chosen [leaf_for [lindex $lane_anchors $lane]]
+  }
+  set lane_leaves($lane) $chosen
+  set spot   [centre_of [lmap entry $chosen { lindex $entry 1 }]]
   set anchor [list [expr {([lindex $bank_anchor 0] + [lindex $spot 0]) / 2}] \
                    [expr {([lindex $bank_anchor 1] + [lindex $spot 1]) / 2}]]
   set mid_write [gate BUFx8_ASAP7_75t_L eco_fallback_lane${lane}_mid_write [list A $far_write]]
@@ -507,8 +529,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   set anchor $spot
   set copy [dict create place $spot \
-              write [gate BUFx4_ASAP7_75t_L eco_fallback_lane${lane}_write [list A $mid_write]] \
-              keep  [gate BUFx4_ASAP7_75t_L eco_fallback_lane${lane}_keep  [list A $mid_keep]] \
+              write [gate BUFx8_ASAP7_75t_L eco_fallback_lane${lane}_write [list A $mid_write]] \
+              keep  [gate BUFx8_ASAP7_75t_L eco_fallback_lane${lane}_keep  [list A $mid_keep]] \
               reset [reset_at $spot eco_fallback_lane${lane}_reset]]
   foreach k {0 1 2 3 4 5 6} {
     dict set copy step$k $mid_step_n($k)
@@ -519,7 +541,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   foreach k {0 1 2 3 4 5 6} {
     set kind     [expr {$k >= 5 ? "SDFFE_PP1P" : "SDFFE_PP0P"}]
     set stored_n [field_register "g_compress_lane\\\[$lane\\\].u_lane.fallback_steps_q\\\[$k\\\]\$_${kind}_" \
-                    [lindex $lane_inputs $lane] step$k [expr {$k >= 5}]]
+                    [lindex $lane_inputs $lane] step$k [expr {$k >= 5}] \
+                    [lindex $lane_leaves($lane) $k]]
     set anchor   [lindex $lane_anchors $lane]
     set step($lane,$k) [gate INVx2_ASAP7_75t_L eco_fallback_lane${lane}_step$k [list A $stored_n]]
   }
