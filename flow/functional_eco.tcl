@@ -284,16 +284,16 @@ proc free_leaves {location} {
 }
 
 # The nearest leaf with room, and the centre of its sinks, where the new
-# register stands. A leaf takes at most four new registers and stays within
-# the tree's cluster size, so that a lane's registers share two leaves near
-# it: in signoff-eco-2 lane 1's registers stood at the
+# register stands. A leaf takes at most four new registers, and at most four
+# over the tree's cluster size, so that a lane's registers share two leaves
+# near it, beside whose sinks they stand: in signoff-eco-2 lane 1's registers stood at the
 # lane, up to 154 um from their leaves' sinks, and their clock edge at TT
 # took 104.9 ps.
 proc leaf_for {location} {
   foreach entry [free_leaves $location] {
     lassign $entry d sinks net middle
     set added [expr {[dict exists $::leaf_added [$net getName]] ? [dict get $::leaf_added [$net getName]] : 0}]
-    if {$sinks + $added < $::cts(cluster_size) && $added < 4} {
+    if {$sinks + $added < $::cts(cluster_size) + 4 && $added < 4} {
       dict set ::leaf_added [$net getName] [expr {$added + 1}]
       return [list $net $middle]
     }
@@ -453,6 +453,23 @@ proc field_register {name inputs data reset_value {chosen {}}} {
 }
 set field_registers 0
 
+# The bank's access registers that the decode reads take the SLVT flavour of
+# their cell, which keeps their footprint: in the first stage on route-12 the
+# RVT address register took 152.8 ps from clock to output into the decode,
+# and the write to lane 0's thermometer missed by 67.0 ps.
+set resized {}
+foreach pattern [concat [list u_regs.access\$* u_regs.access_write*] \
+                        [lmap k {0 1 2 3 4 5} { string cat "u_regs.access_addr\\\[" $k "\\\]*" }]] {
+  set inst   [register $pattern]
+  set faster [$db findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _SL]]
+  if {$faster eq "NULL"} {
+    error "eco: no SLVT flavour of [[$inst getMaster] getName]"
+  }
+  if {$faster ne [$inst getMaster]} {
+    $inst swapMaster $faster
+    lappend resized $inst
+  }
+}
 set access     [pin_net [register u_regs.access\$*] QN]
 set write      [pin_net [register u_regs.access_write*] QN]
 foreach k {0 1 2 3 4 5} {
@@ -502,7 +519,7 @@ foreach bit {0 1 2} {
   connect $answer D $data
 }
 
-# The thermometer beside each lane, its inputs buffered at the bank, half
+# The thermometer beside each lane, its inputs buffered at the bank, on the
 # way to the lanes and again at each lane
 set anchor $bank_anchor
 set far_write [gate BUFx8_ASAP7_75t_L eco_fallback_far_write [list A $write_field]]
@@ -520,10 +537,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   set lane_leaves($lane) $chosen
   set spot   [centre_of [lmap entry $chosen { lindex $entry 1 }]]
+  set mid_write $far_write
+  set mid_keep  $far_keep
+  foreach hop {1 2} {
+    set anchor [list [expr {[lindex $bank_anchor 0] + ([lindex $spot 0] - [lindex $bank_anchor 0]) * $hop / 3}] \
+                     [expr {[lindex $bank_anchor 1] + ([lindex $spot 1] - [lindex $bank_anchor 1]) * $hop / 3}]]
+    set mid_write [gate BUFx12f_ASAP7_75t_L eco_fallback_lane${lane}_mid${hop}_write [list A $mid_write]]
+    set mid_keep  [gate BUFx12f_ASAP7_75t_L eco_fallback_lane${lane}_mid${hop}_keep  [list A $mid_keep]]
+  }
   set anchor [list [expr {([lindex $bank_anchor 0] + [lindex $spot 0]) / 2}] \
                    [expr {([lindex $bank_anchor 1] + [lindex $spot 1]) / 2}]]
-  set mid_write [gate BUFx8_ASAP7_75t_L eco_fallback_lane${lane}_mid_write [list A $far_write]]
-  set mid_keep  [gate BUFx8_ASAP7_75t_L eco_fallback_lane${lane}_mid_keep  [list A $far_keep]]
   foreach k {0 1 2 3 4 5 6} {
     set mid_step_n($k) [gate BUFx4_ASAP7_75t_L eco_fallback_lane${lane}_mid_step$k [list A $far_step_n($k)]]
   }
@@ -689,7 +712,7 @@ file copy -force $reports/eco_drc.rpt $reports/route_drc.rpt
 extract_layout $build_dir/routed.spef
 puts $out [format "eco: worst setup slack %.1f ps, hold %.1f ps, into the C4 registers %.1f ps" \
              [worst_slack -max] [worst_slack -min] [c4_slack]]
-puts $out "[llength $eco_cells] cells added, [dict size $touched] nets routed again"
+puts $out "[llength $eco_cells] cells added, [llength $resized] resized, [dict size $touched] nets routed again"
 puts $out [join $chain_report "\n"]
 close $out
 report_stage_timing $reports/eco_timing.rpt $repair(paths)
