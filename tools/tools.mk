@@ -110,3 +110,42 @@ equiv: $$(EQUIV_NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || (tail -n 5 eqcheck.out; exit 1)
 	grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out
+
+# A layout whose clock gates stand in copies beside their registers
+# (flow/clock_plan.tcl) is proved in two steps: its netlist with the copies
+# folded back into their gates (scripts/merge_gate_copies.py) against the RTL,
+# and the layout's netlist against the folded one, registers free and settled
+# after four ticks, scan included. The check of the layout's netlist against
+# the RTL in one step found no relation between the registers within its
+# budget. A netlist without copies goes to equiv alone.
+EQUIV_FOLD_DIR = $(EQUIV_DIR)_folded
+
+.PHONY: equiv-layout equiv-folded
+equiv-layout: $$(EQUIV_NETLIST)
+	@if grep -q -E '_copy_[0-9]+ ' $(EQUIV_NETLIST); then \
+	    $(MAKE) equiv-folded; \
+	else \
+	    $(MAKE) equiv; \
+	fi
+
+equiv-folded: $$(EQUIV_NETLIST)
+	rm -rf $(EQUIV_FOLD_DIR)
+	mkdir -p $(EQUIV_FOLD_DIR)/in
+	python3 scripts/merge_gate_copies.py $(EQUIV_NETLIST) $(EQUIV_FOLD_DIR)/in/folded.v \
+	    --report $(EQUIV_FOLD_DIR)/folded.rpt
+	cp $(EQUIV_NETLIST) $(EQUIV_FOLD_DIR)/in/layout.v
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_FOLD_DIR)/in/folded.v EQUIV_NAME=$(EQUIV_NAME)_folded_rtl
+	{ echo "input_paths: [in/folded.v, in/layout.v]"; \
+	  echo "verilog_design1_top: $(LEVEL)"; \
+	  echo "verilog_design2_top: $(LEVEL)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(shell cat $(SYNTH_DIR)/libraries.f) $(EQUIV_EXTRA_LIBS)))]"; \
+	  echo "mode: settled"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(EQUIV_CLOCKS)))]"; \
+	  $(if $(word 2,$(EQUIV_CLOCKS)),echo "control_rule: off";) \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_FOLD_DIR)/job.yaml
+	cd $(EQUIV_FOLD_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || (tail -n 5 eqcheck.out; exit 1)
+	grep -h 'Verdict' $(EQUIV_FOLD_DIR)/eqcheck.out
