@@ -160,7 +160,7 @@ check-floorplans:
 # The last netlist of the layout flow against the RTL, in functional mode
 # with the stitched chains' outputs left out
 equiv-final:
-	$(MAKE) equiv LEVEL=$(LEVEL) EQUIV_NETLIST=$(BUILD)/$(LEVEL)/final.v EQUIV_NAME=final \
+	$(MAKE) equiv-layout LEVEL=$(LEVEL) EQUIV_NETLIST=$(BUILD)/$(LEVEL)/final.v EQUIV_NAME=final \
 	    EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
 	    EQUIV_EXTRA_LIBS="$(filter-out $(shell cat $(BUILD)/synth/$(LEVEL)/libraries.f), \
 	                      $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))"

@@ -114,7 +114,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP_FINISHED) $(ECO_PARTITION)/final.gds
 .PHONY: equiv-eco scan-sim-eco check-eco
 
 equiv-eco: eco-synth
-	$(MAKE) equiv LEVEL=cce_partition DESIGNS=$(ECO_SRC)/designs SYNTH_DIR=$(ECO_BUILD)/synth/cce_partition \
+	$(MAKE) equiv-layout LEVEL=cce_partition DESIGNS=$(ECO_SRC)/designs SYNTH_DIR=$(ECO_BUILD)/synth/cce_partition \
 	    EQUIV_NETLIST=$(ECO_PARTITION)/final.v EQUIV_NAME=eco_final \
 	    EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
 	    EQUIV_EXTRA_LIBS="$(filter-out $(shell cat $(BUILD)/synth/cce_partition/libraries.f), \
