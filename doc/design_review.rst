@@ -75,3 +75,53 @@ S5    Nothing defines when saved data is visible    high      The hub sends exac
                                                               line; a save completes only with all credits    that delays visibility
                                                               back.
 ====  ============================================  ========  ==============================================  ===========================
+
+The clock plan (specification, sections 7.1 and 9.4) was given to a fresh
+reviewer with the requirements and the plan alone. Finding R10 is the
+plan's own, from the closure runs. The findings are listed below.
+
+====  ============================================  ========  ==============================================  ===========================
+Case  Failing case                                  Severity  Fix                                             Covered by
+====  ============================================  ========  ==============================================  ===========================
+R10   Clock latency had no budget: each port path   high      A latency budget per level (specification       route-12 clock arrival
+      pays about 13% of 600 ps at SS, and the top             9.4); the partition tree of section 7.1 is      table (295.8 ps at SS,
+      missed by 20.8 ps on its port paths and 43.7            built: trunk to the centre, SLVT cells, gate    against 414.2 on route-10);
+      ps flat.                                                copies at the leaves.                           the top: open
+C1    The budget of 9.4 (501 ps) replaces the       high      Section 9.4 gives the built partition's         route-12 port slack,
+      plan's 350 ps without the port budgets being            measured latency (295.8 ps at SS), under the    signoff-11 slack; the top's
+      derived again.                                          plan's 350 ps in all only if the top reaches    budgets: open
+                                                              its pins in about 55 ps, which it does not;
+                                                              the partition's port budgets (9.2) stand.
+C2    The derivation's pin positions imply          high      None: the outline is the specification's        ``make check-floorplans``;
+      partitions of 236 um and a top wider than               section 8.1, sized from the 63% utilization of  die area in the README
+      906 um.                                                 the synthesized cells, and is the one of
+                                                              route-10 and route-12.
+C3    No port path is shown to close at either      high      The partition's port paths are reported on      route-12 port slack table,
+      level.                                                  route-12 and signed off; the top's wait for a   signoff-11; the top: open
+                                                              top built on the new views.
+C4    The tree of the derivation is not the tree    high      Section 9.4 gives the built tree's stages       route-12 clock report (free
+      of 7.1, and a gate copy that drives 32                  beside the model; the tree builder balances     and gated branches 4 ps
+      registers is slower than a buffer leaf.                 the copies against the buffer leaves; the ECO   apart at SS); ECO layout
+                                                              may add four registers over a leaf's 32.        slew 33.9 ps at TT
+C5    Only direction gates and the restore data     high      The gates are the specification's (7.1). Each   route-12: 20.5 ps of setup
+      gate; the data gate's enable comes from an              copy takes its gate's enable and test enable    from net_restore_ready;
+      unregistered port; no test enable stated.               nets, and the enable path from                  ``make scan-sim`` through
+                                                              net_restore_ready is timed to the copies.       every chain; signoff-11
+                                                                                                              timing in shift
+C6    The offset loop's registers may hang from     high      None taken: the loop lies in its region under   route-12 and signoff-11
+      different branches below the centre.                    the SRAM row, and its paths are timed with the  setup at SS (the loop not
+                                                              tree in place.                                  reported apart)
+C7    The top's own registers are not balanced to   medium    Open: the top's tree of 7.1 is not built.       the top's clock arrival
+      the partitions' registers, and top-to-                                                                  table: open
+      partition paths share little clock.
+C8    No tree for axi_clk; a delay line at its      medium    Open with the top's tree; the flow delays       route-11a clock_follow
+      root cannot track clk from SS to FF.                    axi_clk with cells of two flavours and trims    reports; open for the new
+                                                              it on the routed top.                           tree
+C9    An SRAM leaf fed from a register leaf may     medium    The flow feeds each SRAM leaf from the nearest  route-12
+      sit behind a gate, and cannot be trimmed.               free-clock register leaf, never behind a gate;  reports/sram_clocks.rpt and
+                                                              SRAM pins arrive 8.8 ps after the registers at  clock report; signoff-11
+                                                              SS.                                             gatesim
+C10   The figures describe trees that are not       medium    Section 9.4 keeps the model as an estimate and  route-12 clock report at
+      built, and the FF wire delays do not follow             gives the measured partition at SS, TT and FF;  SS, TT and FF; SLVT share
+      from one extraction.                                    the top's figures stay estimates.               0.73%
+====  ============================================  ========  ==============================================  ===========================

@@ -750,9 +750,11 @@ wire at SS) lies close to the same optimum, since its single-load buffers
 are repeaters at most 60 um apart: taking them out moves delay from the
 cells into the wire, which gains little at SS and loses at FF. Most of the gain therefore
 comes from the SLVT clock cells, about 1,500 in a partition, which is far
-inside the 28% share. The SLVT figures above are the latency budget of both
-levels, about 180 ps to each partition pin and 322 ps inside the partition
-at SS, with the balance rules below.
+inside the 28% share. The latency budget is therefore about 180 ps to each
+partition pin, from the SLVT estimate above, and 300 ps inside the
+partition at SS, from the tree of section 7.1 as built, with the balance
+rules below. Together they exceed the plan's 350 ps by about 130 ps, which
+costs each of the top's port paths about 17 ps more than the plan allowed.
 
 The free-clock registers come 9.9 ps (SS) and 5.7 ps (FF) before the gated
 ones, the top's own registers 8.7 and 1.1 ps before them, and an SRAM 8.6
@@ -782,6 +784,29 @@ gain only 3 to 5 ps a port path at SS and lose 4 to 5 ps at FF. Flat timing
 of route-11a misses by 43.7 ps mostly because the top's own registers are
 clocked about 45 ps before the partitions'; the 10 ps balance takes back
 about 35 ps of that whatever the latency.
+
+The partition's tree as built (section 7.1) differs from the tree of the
+estimate above: its trunk has four ``BUFx12f`` about 76 um apart, and below
+the centre the tree builder's levels end in gate copies and leaf buffers
+that drive up to 32 registers each. Its latencies on the extracted layout
+of run route-12 are given below (ps, derates off, mean over the 23,895
+register clock pins, with the spread of all of them).
+
+======  =============  ==========  ===========  =========================
+Corner  Mean latency   Spread      Worst slew   route-10 (mean, spread)
+======  =============  ==========  ===========  =========================
+SS      295.8          24.5        44.8         414.2, 38.4
+TT      233.0          21.9        32.4         303.6, 26.5
+FF      201.3          20.8        26.7         241.3, 23.6
+======  =============  ==========  ===========  =========================
+
+Against route-10 the partition's latency falls by 118.4 ps at SS and by
+40.0 ps at FF, so each port path gains about 15 ps at SS, and the hold
+buffers on the port paths at FF need about 5 ps less. The partition's port
+budgets (section 9.2) are counted from the mean arrival and stand
+unchanged; route-12 meets them with at least 9.2 ps of setup at SS. Whether
+the top's port paths close on these views depends on the top's own tree,
+which is not yet built (section 7.1).
 
 10 Sizing
 =========
