@@ -163,8 +163,9 @@ proc clone_gates {root master size span report} {
 # -----------------------------------------------------------------------------
 # Upper tree
 # -----------------------------------------------------------------------------
-# A trunk runs from the clock pin to the centre of the core, with a buffer at
-# the pin, at the centre and about every `pitch` microns between. From the
+# A trunk runs from the clock pin to the centre of the core, or to the point
+# `end` where one is given, with a buffer at the pin, at its end and about
+# every `pitch` microns between. From the
 # centre an H-tree splits two or four ways at each level until each tile has
 # its tap. Every load of the root
 # (registers, gates and their copies) then moves to the tap of its tile.
@@ -181,6 +182,11 @@ proc build_upper_tree {port settings report} {
   set y  [expr {max([$area yMin], min([$area yMax], [$pin_box yCenter]))}]
   set cx [expr {([$area xMin] + [$area xMax]) / 2}]
   set cy [expr {([$area yMin] + [$area yMax]) / 2}]
+  if {[info exists use(end)] && [llength $use(end)]} {
+    lassign $use(end) end_x end_y
+    set cx [plan_um $end_x]
+    set cy [plan_um $end_y]
+  }
   set length [expr {abs($cx - $x) + abs($cy - $y)}]
   set steps  [expr {max(1, int(ceil($length / double([plan_um $use(pitch)]))))}]
   set feed   $root

@@ -41,7 +41,9 @@ if {[info exists cts(tiles)]} {
   plan_tiles $cts(tiles)
   clone_gates $root $cts(gate_cell) $cts(gate_registers) $cts(gate_span) $reports/clock_gates.rpt
   set taps [build_upper_tree $cts(port) [list pitch $cts(trunk_pitch) trunk $cts(trunk_buffer) \
-                                              split $cts(split) levels $cts(levels)] $reports/clock_taps.rpt]
+                                              split $cts(split) levels $cts(levels) \
+                                              end [expr {[info exists cts(trunk_end)] ? $cts(trunk_end) : ""}]] \
+                                        $reports/clock_taps.rpt]
   global_connect
 
   # The trunk's wires keep a free track on each side, which cuts their
@@ -54,7 +56,12 @@ if {[info exists cts(tiles)]} {
 
   # The tree's own cells may be of a flavour that repair does not use.
   unset_dont_use $cts(buffers)
-  clock_tree_synthesis -clk_nets [lmap net $taps { $net getName }] \
+  # Other clock ports of the level get trees of the builder's from their pins.
+  set roots [lmap net $taps { $net getName }]
+  foreach port [expr {[info exists cts(other_ports)] ? $cts(other_ports) : ""}] {
+    lappend roots [[[$block findBTerm $port] getNet] getName]
+  }
+  clock_tree_synthesis -clk_nets $roots \
                        -buf_list $cts(buffers) -no_inverters \
                        -sink_clustering_size $cts(cluster_size) \
                        -sink_clustering_max_diameter $cts(cluster_diameter) \

@@ -125,8 +125,26 @@ set repair(hold_logic_port_buffers) 1
 # -----------------------------------------------------------------------------
 set cts(sram_masters)         fakeram_256x64
 set cts(sram_clock_pin)       clk
-set cts(root_buffer)          BUFx12f_ASAP7_75t_L
-set cts(buffers)              {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The planned tree (specification, section 7.1): a trunk of SLVT buffers
+# from the clock port at the notch foot to the point midway between the four
+# partitions' clock pins, and the tree builder's SLVT levels below it. In a
+# trial on route-12's views the builder reported 116.8 to 397.6 ps from the
+# port, against 244.1 to 553.2 ps for its own tree from the port in LVT
+# (runs/README.rst, section 2.41).
+set cts(port)                 clk
+set cts(other_ports)          {axi_clk}
+set cts(tiles)                1
+set cts(split)                4
+set cts(levels)               {}
+set cts(trunk_buffer)         BUFx12f_ASAP7_75t_SL
+set cts(trunk_pitch)          80
+set cts(trunk_rule)           {M4:M7 *2}
+set cts(trunk_end)            {493.5 241.3}
+set cts(gate_cell)            ICGx8DC_ASAP7_75t_SL
+set cts(gate_registers)       32
+set cts(gate_span)            40
+set cts(buffers)              {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                              BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(cluster_size)         24
 set cts(cluster_diameter)     40
 set cts(max_skew)             20
