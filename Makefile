@@ -38,6 +38,7 @@ endif
 include scripts/scan.mk
 include scripts/checks.mk
 include tests/xcheck/xcheck.mk
+include tests/unit/index_guard.mk
 include eco/eco.mk
 
 # Hand-off views of both revisions

@@ -80,7 +80,8 @@ test-eco` does the same for the ECO revision. CI (.ci/run) also runs the
 model tests, mutants, the flow of both levels to GDS, the routed check,
 equivalence of both final netlists, the early sign-off on the placed
 designs, the floorplan check, the scan shift simulation, the four-state reset
-check, and the ECO's bench, flow, proof and scan shift. `make signoff`
+check, the index check's reset guard (`make index-guard`), and the ECO's
+bench, flow, proof and scan shift. `make signoff`
 rebuilds every level of both revisions, runs the whole sign-off of each and
 then the project's own checks (`make own-checks`). `make handoff` builds the
 hand-off views of both revisions with a manifest (doc/integration.rst,
