@@ -176,19 +176,35 @@ module cce_index
       .rdata (bank_rdata[bank])
     );
 
-    // One partition access per bank and cycle. The check is armed only once a
-    // clock edge has seen reset: a netlist run from a random or all-ones start
-    // state shows the synchronized reset as released before the request
-    // registers have ever been cleared.
+    // One partition access per bank and cycle. The check is armed only after
+    // rst_n has been low on four edges in a row, which clears the top's
+    // partition reset register, the partition's two reset levels and its
+    // request registers. From a random start state the synchronizer's plain
+    // stages can show rst_n low for one edge and high for the next two before
+    // the held reset reaches them, while the requests are still random.
 `ifndef SYNTHESIS
-    logic reset_seen;
-    initial reset_seen = 1'b0;
+    localparam int RESET_EDGES = 4;
+
+    int   low_edges;
+    logic armed;
+
+    initial begin
+      low_edges = 0;
+      armed     = 1'b0;
+    end
+
     always @(posedge clk) begin
       if (rst_n === 1'b0) begin
-        reset_seen <= 1'b1;
+        low_edges <= low_edges + 1;
+      end else begin
+        low_edges <= 0;
+      end
+      if (low_edges >= RESET_EDGES) begin
+        armed <= 1'b1;
       end
     end
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !armed)
                      !(write_hit && read_hit));
 `endif
   end
