@@ -11,26 +11,28 @@
  0x2C     ``CREDITS``           RO      0            4:0 write credits in hand,
                                                      12:8 read-request credits in hand
  =======  ====================  ======  ===========  ==============================================
-@@ -182,6 +182,12 @@
+@@ -182,6 +182,13 @@
  so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
  exceed 131,072, and a larger value is not checked.
  
 +``FALLBACK`` holds N in bits 2:0, and bits 31:3 read zero and ignore writes.
 +A sector stored RAW by the fallback has mode 0 and size 64 in its index
-+record (specification section 11). A write takes effect in the cycle after
-+the partition takes it, and firmware writes ``FALLBACK`` while the partition
++record (specification section 11). A write acts on every sector that passes
++from C3 to C4 from the cycle of the partition's ``cfg_ack`` on (specification
++section 11.3), and firmware normally writes ``FALLBACK`` while the partition
 +is idle. ``rst_n`` sets N to 2, and ``axi_rst_n`` leaves it as it is.
 +
  5 Ordering and outcomes
  =======================
  
-@@ -202,6 +208,9 @@
+@@ -202,6 +209,10 @@
  high word written with no low word since the last        the record takes the holding register's
  record write                                             current value as its low word
  ``save_start`` or ``restore_start`` while busy           ignored, ``start_error`` set
-+``FALLBACK`` written while a save is busy                each sector is coded wholly under the old or
-+                                                         the new N; which sectors take the new N is
-+                                                         free
++``FALLBACK`` written while a save is busy                each sector is coded wholly under one N, the
++                                                         new N from the half group that passes from C3
++                                                         to C4 in the cycle of ``cfg_ack`` on
++                                                         (specification section 11.3)
  ``net_save_valid`` while no save is armed                not accepted (``net_save_ready`` low)
  a save's next stream offered right after ``last``        not accepted until the next ``save_start``
  credit pulses while ``mf_link_up`` is low                lost; the hub must not send them
@@ -78,7 +80,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -593,10 +596,71 @@
+@@ -593,10 +596,104 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  
@@ -147,12 +149,45 @@
 +11.3 Writes and revisions
 +-------------------------
 +
-+A write of ``FALLBACK`` takes effect in the cycle after the partition's
-+register bank takes it, for every sector that passes from C3 to C4 from then
-+on. The lane's ``mode_q`` and the centre copies load in the same cycle, so a
-+sector is always coded wholly under one value of N, and its payload and
-+record agree. Which sectors of a running save take a new value is free, so
-+firmware writes ``FALLBACK`` while the partition is idle.
++A write of ``FALLBACK`` loads N in the register bank and the thermometers in
++the lanes at the same clock edge, the one that raises the partition's
++``cfg_ack`` for the write. The select between C3 and C4 reads the
++thermometers directly. A sector therefore takes the new N when it passes from
++C3 to C4 at the first edge that samples ``cfg_ack`` high or at a later edge,
++and the old N when it passes earlier. The lane's ``mode_q`` and the centre
++copies load at the same edge from the same select, so every sector is coded
++wholly under one value of N, and its payload, size and record agree.
++
++With ``LANES`` = 2 a group passes from C3 to C4 as two halves at consecutive
++edges, sectors 0 and 1 first. When the change falls between them, sectors 0
++and 1 are coded under the old N and sectors 2 and 3 under the new N. The
++record holds the mode and size of each sector, so such a group restores like
++any other.
++
++The cycles of a write at the top are given below, for an AXI4-Lite write that
++finds the slave and the bridge idle. Cycle w is the ``clk`` cycle at whose end
++the slave has taken both the address and the data of the write.
++
++=========  ===============================================================
++Cycle      Event
++=========  ===============================================================
++w          the slave takes the later of the write's address and data
++w + 7      ``cfg_valid`` high at the partition's pin
++w + 8      the register bank decodes the write, and N and the thermometers
++           load at the end of the cycle
++w + 9      ``cfg_ack`` high, and a half that passes from C3 to C4 at the end
++           of this cycle or later takes the new N
++=========  ===============================================================
++
++A half (a whole group with ``LANES`` = 4) enters C1 at the end of the cycle
++after its beat is accepted on ``net_save_*``, or at the end of the cycle
++after the half before it, whichever is later, and passes from C3 to C4 three
++cycles after it enters C1. Each cycle of hold delays the halves in the
++pipeline by one cycle. The change therefore falls at a sector that depends on
++the timing of the network port, and firmware normally writes ``FALLBACK``
++while the partition is idle. The bench run ``fallback`` writes it in mid-save
++on every partition and checks each sector against the reference model under
++the N of its half.
 +
 +The base revision reads ``FALLBACK`` as zero and ignores writes, which gives
 +the choice of N = 2.

@@ -43,18 +43,35 @@
        clear();
      endfunction
  
-@@ -223,7 +230,7 @@
+@@ -210,6 +217,16 @@
+ 
+     // Beats past the 512th group are offered but stored nowhere
+     function void add(group_t group);
++      int fallbacks[SECTORS];
++      for (int position = 0; position < SECTORS; position++) begin
++        fallbacks[position] = fallback;
++      end
++      add_coded(group, fallbacks);
++    endfunction
++
++    // A group whose sectors are coded under N of their own, as after a write
++    // of FALLBACK during the save
++    function void add_coded(group_t group, int fallbacks[SECTORS]);
+       record_t record;
+       bit [2:0] mode;
+       int size;
+@@ -223,7 +240,7 @@
        record[16:0] = 17'(units.size());
        for (int position = 0; position < SECTORS; position++) begin
          sector = sector_of(group, position);
 -        choose_mode(sector, reference[position], mode, size);
-+        choose_mode(sector, reference[position], mode, size, fallback);
++        choose_mode(sector, reference[position], mode, size, fallbacks[position]);
          encode_sector(sector, reference[position], mode, units);
          record[17 + 10*position +: 3] = mode;
          record[20 + 10*position +: 7] = 7'(size);
 --- a/tb/cce_tb_pkg.sv
 +++ b/tb/cce_tb_pkg.sv
-@@ -248,6 +248,188 @@
+@@ -248,6 +248,209 @@
    endfunction
  
    // ==========================================================================
@@ -239,21 +256,44 @@
 +    return plan;
 +  endfunction
 +
++  // Groups whose every sector has 58 to 62 units, so that each sector is
++  // coded under N of 0 to 2 and stored RAW under N = 7
++  function automatic fallback_plan threshold_plan(int count);
++    fallback_plan plan;
++    group_t       group;
++    bit [2:0]     modes[SECTORS];
++    int           sizes[SECTORS];
++    int           kind;
++    plan = new();
++    for (int index = 0; index < count; index++) begin
++      for (int position = 0; position < SECTORS; position++) begin
++        kind = random.range(0, 7);
++        modes[position] = (kind < 6) ? edge_mode(kind) : ((kind == 6) ? DELTA16 : BASE16);
++        sizes[position] = planned_size(modes[position], (kind < 6) ? 1 : 2);
++        group[256*position +: 256] = planned_sector(modes[position], (kind < 6) ? 1 : 2, plan.last_sector(position));
++      end
++      plan.add(group, modes, sizes);
++    end
++    return plan;
++  endfunction
++
 +  // ==========================================================================
    // Memory-fabric hub
    // ==========================================================================
  
 --- a/tb/cce_tb.sv
 +++ b/tb/cce_tb.sv
-@@ -170,6 +170,7 @@
+@@ -170,6 +170,9 @@
    bit           save_armed   [PARTS];
    bit           save_active  [PARTS];
    bit           restore_active [PARTS];
 +  int           fallback_n     [PARTS];
++  longint       address_taken_cycle;
++  longint       data_taken_cycle;
  
    string        test_name;
    int           trace_part;
-@@ -183,6 +184,7 @@
+@@ -183,6 +186,7 @@
    bit           axi_reset_active;
    bit           axi_busy;
    int           core_reset_count;
@@ -261,7 +301,26 @@
  
    // ==========================================================================
    // Clocks
-@@ -787,8 +789,12 @@
+@@ -281,6 +285,18 @@
+     bit     last_moved;
+ 
+     cycle++;
++
++    // Cycles in which the slave takes a write's address and data, which time
++    // a write of FALLBACK against the save pipeline
++    if (axi_clk) begin
++      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
++        address_taken_cycle = cycle - 1;
++      end
++      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
++        data_taken_cycle = cycle - 1;
++      end
++    end
++
+     if (cycle == watchdog_cycles) begin
+       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+       end_run();
+@@ -787,8 +803,12 @@
      end
    endtask
  
@@ -274,7 +333,7 @@
    endtask
  
    task automatic reg_read(int k, int offset, output logic [31:0] value);
-@@ -835,7 +841,7 @@
+@@ -835,7 +855,7 @@
  
    task automatic start_save(int k, bit [33:0] base, group_t groups[$], bit load = 1);
      ref_stream stream;
@@ -283,7 +342,7 @@
      foreach (groups[index]) begin
        stream.add(groups[index]);
      end
-@@ -1042,6 +1048,9 @@
+@@ -1042,6 +1062,9 @@
      rst_n = 1'b0;
      core_reset_count++;
      abort_traffic();
@@ -293,7 +352,7 @@
      repeat (cycles) @(negedge clk);
      rst_n = 1'b1;
    endtask
-@@ -1340,7 +1349,7 @@
+@@ -1340,7 +1363,7 @@
      end
      for (int offset = SAVE_BASE_LO; offset <= FALLBACK; offset += 4) begin
        reg_read(k, offset, value);
@@ -302,7 +361,7 @@
          fail($sformatf("partition %0d: word 0x%02h reads 0x%08h after reset", k, offset, value));
        end
      end
-@@ -2303,6 +2312,8 @@
+@@ -2303,6 +2326,8 @@
            reset_value = LINK_UP;
          end else if (offset == CREDITS) begin
            reset_value = FULL_CREDITS;
@@ -311,7 +370,7 @@
          end else begin
            reset_value = 32'd0;
          end
-@@ -2321,6 +2332,7 @@
+@@ -2321,6 +2346,7 @@
        reg_write(k, RESTORE_BASE_HI, pattern);
        reg_write(k, RESTORE_UNITS, pattern);
        reg_write(k, RESTORE_GROUPS, pattern);
@@ -319,7 +378,7 @@
      end
      for (int k = 0; k < PARTS; k++) begin
        pattern = 32'hFFFF_FFFF - 32'(k);
-@@ -2330,6 +2342,7 @@
+@@ -2330,6 +2356,7 @@
        expect_read(partition_address(k, RESTORE_BASE_HI), pattern & 32'h3, "RESTORE_BASE_HI");
        expect_read(partition_address(k, RESTORE_UNITS), pattern & 32'h3_FFFF, "RESTORE_UNITS");
        expect_read(partition_address(k, RESTORE_GROUPS), pattern & 32'h3FF, "RESTORE_GROUPS");
@@ -327,7 +386,7 @@
        reg_write(k, SAVE_BASE_HI, 32'h0);
        expect_read(partition_address(k, SAVE_BASE_HI), 32'h0, "SAVE_BASE_HI");
      end
-@@ -2383,7 +2396,7 @@
+@@ -2383,7 +2410,7 @@
        expect_status(k, LINK_UP, "after a write to STATUS");
        expect_read(partition_address(k, SAVE_UNITS), 32'd0, "SAVE_UNITS after a write");
        expect_read(partition_address(k, SAVE_GROUPS), 32'd0, "SAVE_GROUPS after a write");
@@ -336,7 +395,7 @@
        expect_read(partition_address(k, CREDITS), FULL_CREDITS, "CREDITS after a write");
        expect_read(partition_address(k, 'h30), 32'd0, "unused word after a write");
        expect_read(partition_address(k, 'hFC), 32'd0, "unused word after a write");
-@@ -2529,17 +2542,20 @@
+@@ -2529,17 +2556,20 @@
      return 1;
    endfunction
  
@@ -362,7 +421,7 @@
      $readmemh({prefix, "_packed.hex"}, vector_packed);
      $readmemh({prefix, "_index.hex"}, vector_index);
      $readmemh({prefix, "_meta.hex"}, vector_meta);
-@@ -2550,6 +2566,10 @@
+@@ -2550,6 +2580,10 @@
      lines = int'(vector_meta[2]);
    endtask
  
@@ -373,7 +432,7 @@
    line_t case_lines [PARTS][$];
    int    vector_meta_units [PARTS];
  
-@@ -2663,6 +2683,9 @@
+@@ -2663,6 +2697,9 @@
                          random.range(0, 2), random.range(2, 20));
        source[k].valid_percent = random.range(20, 100);
        sink[k].ready_percent = random.range(20, 100);
@@ -383,7 +442,7 @@
        if (last_stream == null || random.percent(50)) begin
          generator = new();
          for (int kind = 0; kind < KIND_COUNT; kind++) begin
-@@ -2694,6 +2717,535 @@
+@@ -2694,6 +2731,670 @@
    endtask
  
    // ==========================================================================
@@ -637,6 +696,131 @@
 +    end
 +  endtask
 +
++  // A write of FALLBACK taken by the slave at the end of cycle w moves the
++  // lanes to the new N for every pass from C3 to C4 at the end of cycle
++  // w + 9 or later. Without a hold, a pass enters C1 at the end of the cycle
++  // after its beat is accepted or after the pass before it, whichever is
++  // later, and reaches C4 three cycles on.
++  localparam int FALLBACK_SWITCH_CYCLES = 9;
++  localparam int C1_TO_C4_CYCLES        = 3;
++
++  function automatic void c4_cycles(longint accepted[$], int passes_per_group, output longint cycles[$]);
++    longint entry;
++    cycles.delete();
++    entry = -1;
++    foreach (accepted[beat]) begin
++      for (int pass = 0; pass < passes_per_group; pass++) begin
++        entry = (pass == 0 && accepted[beat] + 1 > entry + 1) ? accepted[beat] + 1 : entry + 1;
++        cycles.push_back(entry + C1_TO_C4_CYCLES);
++      end
++    end
++  endfunction
++
++  // FALLBACK written from old_value to new_value in mid-save. The first beats
++  // are offered delay cycles after the start, and the write is issued once
++  // trigger beats are in. Every sector is checked against the encoder with
++  // the N of its pass, and the passes on both sides of the switch must be
++  // ones that the two values code differently.
++  task automatic fallback_write_in_save(int k, int old_value, int new_value, int delay, int trigger,
++                                        output bit group_split);
++    fallback_plan plan;
++    ref_stream    expected;
++    longint       pass_cycle[$];
++    longint       switch_cycle;
++    int           fallbacks[SECTORS];
++    int           passes_per_group;
++    int           first_new;
++    int           changed;
++    bit [2:0]     mode_old;
++    bit [2:0]     mode_new;
++    int           size;
++    bit [33:0]    base;
++
++    plan = threshold_plan(24);
++    passes_per_group = SECTORS / lanes;
++    set_fast(k);
++    set_fallback(k, old_value);
++    base = random_base();
++    start_save(k, base, plan.groups, 0);
++    wait_clk(delay);
++    source[k].load(plan.groups);
++    while (source[k].accepted < trigger) begin
++      @(posedge clk);
++    end
++    reg_write(k, FALLBACK, 32'(new_value));
++    switch_cycle = ((address_taken_cycle > data_taken_cycle) ? address_taken_cycle : data_taken_cycle) +
++                   FALLBACK_SWITCH_CYCLES;
++    while (source[k].pending() > 0) begin
++      @(posedge clk);
++    end
++
++    // The N of each pass, and the passes on both sides of the switch
++    c4_cycles(source[k].accept_cycle, passes_per_group, pass_cycle);
++    first_new = pass_cycle.size();
++    for (int pass = pass_cycle.size() - 1; pass >= 0; pass--) begin
++      if (pass_cycle[pass] >= switch_cycle) begin
++        first_new = pass;
++      end
++    end
++    if (first_new == 0 || first_new >= pass_cycle.size() ||
++        pass_cycle[first_new] != pass_cycle[first_new - 1] + 1) begin
++      fail($sformatf("partition %0d: FALLBACK write at cycle %0d fell outside the stream's continuous passes",
++                     k, switch_cycle));
++      return;
++    end
++    for (int pass = first_new - 1; pass <= first_new; pass++) begin
++      changed = 0;
++      for (int sector = lanes * pass; sector < lanes * (pass + 1); sector++) begin
++        plan.expected(sector / SECTORS, sector % SECTORS, old_value, mode_old, size);
++        plan.expected(sector / SECTORS, sector % SECTORS, new_value, mode_new, size);
++        changed += int'(mode_old != mode_new);
++      end
++      if (changed == 0) begin
++        fail($sformatf("partition %0d: pass %0d next to the FALLBACK switch is coded alike under N = %0d and %0d",
++                       k, pass, old_value, new_value));
++      end
++    end
++    group_split = (first_new % passes_per_group) != 0;
++
++    // The stream as the encoder codes it with the N of each pass
++    expected = new(old_value);
++    for (int group = 0; group < plan.groups.size(); group++) begin
++      for (int position = 0; position < SECTORS; position++) begin
++        fallbacks[position] = (passes_per_group * group + position / lanes >= first_new) ? new_value : old_value;
++      end
++      expected.add_coded(plan.groups[group], fallbacks);
++    end
++    save_stream[k] = expected;
++    $display("NOTE partition %0d: FALLBACK %0d to %0d taken in cycle %0d, sector %0d of %0d first under the new N",
++             k, old_value, new_value, switch_cycle - FALLBACK_SWITCH_CYCLES, lanes * first_new,
++             SECTORS * plan.groups.size());
++    finish_save(k, 40000, 1);
++    expect_fallback(k, "after a write during a save");
++  endtask
++
++  // Writes in both directions, at both phases of a two-lane group against
++  // the pass in which N changes
++  task automatic fallback_writes_in_save();
++    int old_values [PARTS];
++    int new_values [PARTS];
++    int delays     [PARTS];
++    bit split;
++    int splits;
++
++    old_values = '{0, 7, 2, 7};
++    new_values = '{7, 1, 7, 0};
++    delays     = '{0, 1, 2, 3};
++    splits = 0;
++    for (int k = 0; k < PARTS; k++) begin
++      fallback_write_in_save(k, old_values[k], new_values[k], delays[k], 6, split);
++      splits += int'(split);
++    end
++    if (lanes > 1 && (splits == 0 || splits == PARTS)) begin
++      fail($sformatf("FALLBACK writes during saves split %0d of %0d groups, so one phase went untested",
++                     splits, PARTS));
++    end
++  endtask
++
 +  task automatic run_fallback();
 +    int  values [3];
 +    real save_rate;
@@ -648,6 +832,7 @@
 +
 +    fallback_thresholds();
 +    fallback_vectors();
++    fallback_writes_in_save();
 +
 +    values = '{0, 2, 7};
 +    lowest_save = 100.0;
@@ -800,6 +985,15 @@
 +    end
 +    wait_link(200);
 +
++    // rst_n right after a write of FALLBACK. The bank's access fields keep
++    // the write through the reset, so only the decode's access bit stops it
++    // from being taken again once the reset ends.
++    reg_write(3, FALLBACK, 32'h6);
++    axi_cycle_edge();
++    core_reset(16);
++    expect_first_read(3, 32'(FALLBACK_RESET), "rst_n right after a write");
++    wait_link(200);
++
 +    // rst_n alone: the first access served writes N, read back at once
 +    set_fallbacks(7, 0, 3, 6);
 +    axi_cycle_edge();
@@ -919,7 +1113,7 @@
    // Run control
    // ==========================================================================
  
-@@ -2726,6 +3278,10 @@
+@@ -2726,6 +3427,10 @@
        save_armed[k] = 0;
        save_active[k] = 0;
        restore_active[k] = 0;
@@ -930,7 +1124,7 @@
      end
      watchdog_cycles = 200000;
      checks_armed = 0;
-@@ -2747,6 +3303,8 @@
+@@ -2747,6 +3452,8 @@
        "registers": run_registers();
        "vectors":   run_vectors();
        "random":    run_random();
