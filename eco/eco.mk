@@ -12,7 +12,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED  := rtl tb tests doc model designs
 ECO_INPUTS  := $(shell find $(ECO_COPIED) -type f) $(ECO_PATCHES) eco/eco_design.py
 
-.PHONY: eco-src eco-synth test-eco model-test-eco
+.PHONY: eco-src eco-synth test-eco model-test-eco eco-mutants
 
 eco-src: $(ECO_SRC)/applied
 
@@ -43,6 +43,12 @@ test-eco: eco-src
 # Unit tests of the patched reference model and its cases
 model-test-eco: eco-src
 	python3 -m unittest discover $(ECO_SRC)/model
+
+# Mutants of the lines that the change adds, each run against the patched
+# bench, and the proofs of those that no input can reach. The sign-off
+# command's own draw seldom lands on these lines.
+eco-mutants: eco-src
+	python3 scripts/eco_mutants.py --src $(ECO_SRC) --out $(ECO_BUILD)/mutants --jobs $(JOBS)
 
 # -----------------------------------------------------------------------------
 # Partition layout
