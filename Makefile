@@ -44,7 +44,7 @@ include eco/eco.mk
 include flow/handoff.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mutants ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout own-checks
+.PHONY: mutants save-gate-proof ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout own-checks
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -125,6 +125,11 @@ test-%:
 # Mutants of the RTL against the bench (the top's bench tests every level)
 mutants:
 	signoff run signoff/cce_top.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/mutants_cce_top
+
+# The top's mutants 11 and 21 hold a partition's save clock gate open. The
+# packer behind such a gate is proved equal to the gated one.
+save-gate-proof:
+	python3 scripts/save_gate_proof.py --out $(BUILD)/proofs/save_gate
 
 # Constraints and taps on the placed design, else on the synthesized netlist
 early: $(addprefix early-,$(LEVELS))
