@@ -51,6 +51,33 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call top_views,$(call revision_folder,$(revision)))))
 
 # -----------------------------------------------------------------------------
+# Constraints with resolved port budgets
+# -----------------------------------------------------------------------------
+# The project's constraints take their port budgets from the procedures of
+# the sign-off installation, which the views' users do not have. Each level,
+# mode and revision ships them as OpenSTA resolves them on the final netlist
+# and parasitics, every budget counted from a named register's clock pin. The
+# ECO top reads the ECO partition's views.
+STA                ?= sta -no_init -exit
+HANDOFF_SDC_INPUTS := $(call stamp,flow/handoff_sdc.tcl flow/common.tcl)
+
+partition_libraries = $(foreach corner,$(HANDOFF_CORNERS),$(1)/cce_partition/abstract/cce_partition_$(corner).lib)
+
+# $(1) revision's folder, $(2) level, $(3) mode
+define handoff_sdc
+$(1)/$(2)/sdc/$(2)_$(3).sdc: $(1)/$(2)/final.v $(1)/$(2)/final.spef \
+        $(if $(filter cce_top,$(2)),$(call partition_libraries,$(1))) \
+        $(call stamp,constraints/$(2)_$(3).sdc flow/settings/$(2).tcl) $(HANDOFF_SDC_INPUTS)
+	mkdir -p $(1)/$(2)/logs $(1)/$(2)/sdc
+	LEVEL=$(2) BUILD_DIR=$(1)/$(2) MODE=$(3) SDC_OUT=$$@ \
+	    $(STA) flow/handoff_sdc.tcl > $(1)/$(2)/logs/handoff_sdc_$(3).log 2>&1 \
+	    || (tail -n 30 $(1)/$(2)/logs/handoff_sdc_$(3).log; exit 1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,cce_partition cce_top,$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call handoff_sdc,$(call revision_folder,$(revision)),$(level),$(mode))))))
+
+# -----------------------------------------------------------------------------
 # Views of each revision and level
 # -----------------------------------------------------------------------------
 # The partition's LEF and Liberty are its abstract, which the top's own flow
@@ -59,11 +86,11 @@ view_folder = $(if $(filter cce_top,$(2)),$(1)/cce_top/views,$(1)/cce_partition/
 
 level_inputs = $(addprefix $(1)/$(2)/,final.gds final.v final.spef) \
                $(call view_folder,$(1),$(2))/$(2).lef \
-               $(foreach corner,$(HANDOFF_CORNERS),$(call view_folder,$(1),$(2))/$(2)_$(corner).lib)
+               $(foreach corner,$(HANDOFF_CORNERS),$(call view_folder,$(1),$(2))/$(2)_$(corner).lib) \
+               $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)/sdc/$(2)_$(mode).sdc)
 
 HANDOFF_INPUTS := $(foreach revision,$(HANDOFF_REVISIONS), \
-                    $(foreach level,cce_partition cce_top,$(call level_inputs,$(call revision_folder,$(revision)),$(level)))) \
-                  $(foreach level,cce_partition cce_top,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc))
+                    $(foreach level,cce_partition cce_top,$(call level_inputs,$(call revision_folder,$(revision)),$(level))))
 
 handoff-views: $(HANDOFF_INPUTS)
 
