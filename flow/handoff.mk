@@ -14,7 +14,7 @@ HANDOFF_MODES     := func shift
 
 revision_folder = $(if $(filter eco,$(1)),$(BUILD)/eco,$(BUILD))
 
-.PHONY: handoff handoff-views check-notch
+.PHONY: handoff handoff-views check-notch check-handoff-sdc
 
 # -----------------------------------------------------------------------------
 # Top views
@@ -106,6 +106,58 @@ handoff: handoff-views
 	python3 scripts/handoff_manifest.py --build $(BUILD) --out $(HANDOFF) \
 	    --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(addprefix --revision ,$(HANDOFF_REVISIONS)) \
 	    $(addprefix --stage ,$(HANDOFF_STAGES))
+
+# -----------------------------------------------------------------------------
+# Shipped constraints against the project's own
+# -----------------------------------------------------------------------------
+# Each shipped SDC is read in plain OpenSTA with the hand-off's netlist,
+# parasitics and Liberty, where the sign-off installation cannot be reached:
+# its folder is covered by an empty one in a mount namespace of the session's
+# own. Its port slacks must equal those of the project's constraints read with
+# that installation on the same views. HANDOFF_CHECK names another hand-off
+# folder and SDC_CHECKS a part of the list.
+HANDOFF_CHECK     ?= $(HANDOFF)
+SDC_CHECK_DIR     ?= $(BUILD)/checks/handoff_sdc
+SIGNOFF_INSTALL   := /opt/signoff
+SDC_CHECKS        ?= $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,cce_partition cce_top, \
+                       $(foreach mode,$(HANDOFF_MODES),$(revision)/$(level)_$(mode))))
+
+SHIPPED_SESSION = unshare -m sh -c 'if [ -d $(SIGNOFF_INSTALL) ]; then mount -t tmpfs -o ro none $(SIGNOFF_INSTALL) || exit 1; fi; \
+                  exec $(STA) scripts/check_handoff_sdc.tcl'
+
+# $(1) revision, $(2) level, $(3) mode
+define sdc_check
+$(SDC_CHECK_DIR)/$(1)/$(2)_$(3).ref: $(addprefix $(HANDOFF_CHECK)/$(1)/$(2)/$(2),.v .spef) \
+        $(if $(filter cce_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(1)/cce_partition/cce_partition_$(corner).lib)) \
+        $(call stamp,constraints/$(2)_$(3).sdc scripts/check_handoff_sdc.tcl flow/common.tcl flow/settings/$(2).tcl)
+	mkdir -p $(SDC_CHECK_DIR)/$(1)
+	LEVEL=$(2) BUILD_DIR=$(SDC_CHECK_DIR) ROLE=reference MODE=$(3) HANDOFF_DIR=$(HANDOFF_CHECK)/$(1) TABLE=$$@.new \
+	    $(STA) scripts/check_handoff_sdc.tcl > $(SDC_CHECK_DIR)/$(1)/$(2)_$(3)_reference.log 2>&1 \
+	    || (tail -n 20 $(SDC_CHECK_DIR)/$(1)/$(2)_$(3)_reference.log; exit 1)
+	mv $$@.new $$@
+
+$(SDC_CHECK_DIR)/$(1)/$(2)_$(3).log: $(SDC_CHECK_DIR)/$(1)/$(2)_$(3).ref FORCE
+	LEVEL=$(2) BUILD_DIR=$(SDC_CHECK_DIR) ROLE=shipped MODE=$(3) HANDOFF_DIR=$(HANDOFF_CHECK)/$(1) TABLE=$$< \
+	    $(SHIPPED_SESSION) > $$@ 2>&1; echo "exit $$$$?" >> $$@
+endef
+
+$(foreach revision,base eco,$(foreach level,cce_partition cce_top,$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call sdc_check,$(revision),$(level),$(mode))))))
+
+# A check passes on its PASS line and the session's exit code 0.
+check-handoff-sdc: $(foreach check,$(SDC_CHECKS),$(SDC_CHECK_DIR)/$(check).log)
+	@passed=0; failed=0; \
+	for check in $(SDC_CHECKS); do \
+	    log=$(SDC_CHECK_DIR)/$$check.log; \
+	    grep -h '^handoff-sdc:' $$log; \
+	    if [ "$$(tail -n 1 $$log)" = "exit 0" ] && grep -q '^handoff-sdc: PASS' $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$check ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "check-handoff-sdc: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Notch pins reached from the chip
