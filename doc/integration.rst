@@ -192,8 +192,10 @@ sends its initial credits only after it sees ``mf_link_up`` high.
 The top's budgets are the external delays that its constraints and its
 sign-off limits (signoff/cce_top.limits.toml, signoff/cce_top.toml) allow
 outside the block, counted from the mean clock arrival at the top's
-registers. The minimum is 0 ps on every port. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+registers. In the shipped constraints they count from the clock pin of a
+named register near that mean (section 8.4). The minimum is 0 ps on every
+port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF.
 
 ======================  ======  ============  ============================
 Ports                   Mode    Clock         Input and output delay (ps)
@@ -327,19 +329,21 @@ File                                         Content                            
                                              corner, from constraints without driving cells
 ``LEVEL.v``                                  final netlist, without fill and taps              finish
 ``LEVEL.spef``                               extracted parasitics, for SS, TT and FF           finish
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      constraints of each mode, as committed            committed
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      constraints of each mode with the port budgets    handoff_sdc
+                                             resolved on the final database (section 8.4)
 ===========================================  ================================================  ====================
 
 The partition's LEF and Liberty are the abstract that the top's own flow
 reads (flow/abstract.tcl). The top's are written by flow/views.tcl, which
-serves either level, and the top's LEF then has its notch opened
-(section 8.4). The manifest (build/handoff/manifest, JSON) names the
-commit that built the hand-off and whether the tree was clean, and for each
-file its source in the build folder, the stage and log that wrote it, its
-size and its SHA-256. It names the ECO patches of the eco revision too, and
-lists as findings the LEF pins that lie inside closed layers. At the
-partition's SS corner, flow/views.tcl writes the same LEF and Liberty as
-flow/abstract.tcl, byte for byte, on route-10.
+serves either level, and the top's LEF then has its notch opened (section
+8.5). The manifest (build/handoff/manifest, JSON) names the commit that
+built the hand-off and whether the tree was clean, and for each file its
+source in the build folder, the stage and log that wrote it, its size and
+its SHA-256. For each SDC it also names the committed constraints that it
+was resolved from and their Git blob. It names the ECO patches of the eco
+revision too, and lists as findings the LEF pins that lie inside closed
+layers. At the partition's SS corner, flow/views.tcl writes the same LEF and
+Liberty as flow/abstract.tcl, byte for byte, on route-10.
 
 8.2 Rebuilding
 --------------
@@ -348,12 +352,14 @@ flow/abstract.tcl, byte for byte, on route-10.
 the build folder (build/LEVEL/ for the base, build/eco/LEVEL/ for the ECO),
 which come from ``make layout`` at each level and from the ECO's own rules.
 It writes the top's three corner views in one session each (about 15 s and
-2.3 GB each on route-11a), opens the notch of the top's LEF, copies every
-file, and writes the manifest. It
-stops, with nothing copied and no manifest written, on a missing view, a
-view of another level or corner, a missing stage log, or extraction rules
-with more than one RC model. ``HANDOFF_REVISIONS=base`` builds the base
-revision alone.
+2.3 GB each on route-11a), opens the notch of the top's LEF, resolves the
+constraints of each level, mode and revision in one OpenSTA session each
+(section 8.4, 13 minutes for the eight files on two jobs, with route-10,
+route-11a and their ECO revision), copies every file, and writes the
+manifest. It stops, with nothing copied and no manifest written, on a
+missing view, a view of another level or corner, a missing stage log, or
+extraction rules with more than one RC model. ``HANDOFF_REVISIONS=base``
+builds the base revision alone.
 
 8.3 Parasitics at each corner
 -----------------------------
@@ -364,7 +370,53 @@ extracted once, and its one SPEF serves SS, TT and FF alike. The sign-off
 command extracts the same way: signoff-10 read 228.7 pF of wire capacitance
 at each of the three corners. The corners differ in their cells only.
 
-8.4 Limits of the views
+8.4 Constraints
+---------------
+
+The project's constraints (constraints/LEVEL_MODE.sdc) count every port
+budget from the mean clock arrival at the level's registers. They obtain it
+from the port-budget procedures of the sign-off installation, which take as
+the reference the register nearest that mean when the file is read. The
+shipped SDC holds the same constraints as OpenSTA resolves them on the final
+database of the layout, and flow/handoff_sdc.tcl writes it. The script reads
+the level's final netlist and extracted SPEF with the Liberty of SS, TT and
+FF in one session, reads the project's constraints with the procedures and
+the clocks propagated, and writes them out with ``write_sdc``. The ECO top is
+resolved with the ECO partition's timing views.
+
+Every ``set_input_delay`` and ``set_output_delay`` of the shipped file gives
+its budget as a number, with ``-reference_pin`` on the clock pin of one
+register for each clock. That register is the one nearest the clock's mean
+arrival at all three corners together. The header of the file names the
+generator, the layout, the corners and each clock's reference register with
+its early and late arrival at each corner. The file sources nothing, and it
+loads with the shipped netlist, SPEF and Liberty, at the top with the
+partition's timing views of the same revision. The check below reads every
+file in plain OpenSTA, and OpenROAD read the ECO top's ``func`` file without
+a warning too. It keeps every constraint of the project's, one port a line
+and without the comments, so the reasons for the exceptions and the case
+analysis are read in constraints/.
+
+``make check-handoff-sdc`` reads each shipped SDC in plain OpenSTA with the
+hand-off's own netlist, SPEF and Liberty. The session runs in a mount
+namespace in which an empty folder covers the sign-off installation, so the
+file can reach nothing outside itself. A second session reads the project's
+constraints with the procedures on the same views. A file fails in the
+cases below.
+
+* A line that is not a comment sources a file, or names the sign-off
+  installation or its procedures.
+* Reading the file gives a warning or an error.
+* A slack differs from the second session's by more than 0.01 ps.
+
+The slacks compared are the worst setup and hold slack of every port over
+the three corners, and, at each corner, the worst path of the three inputs
+and three outputs with the least setup slack and of those with the least
+hold slack. The check ends on the line ``check-handoff-sdc: N passed, M
+failed``. ``HANDOFF_CHECK`` names another hand-off folder and
+``SDC_CHECKS`` a part of the list (``base/cce_top_func``).
+
+8.5 Limits of the views
 -----------------------
 
 The views have these limits, which integration must allow for:
@@ -382,11 +434,14 @@ The views have these limits, which integration must allow for:
   routes six chip nets from ports beyond the notch to pins on both notch
   edges. On the view of route-11a they route with no violation on the
   opened LEF, and global routing fails on the closed one.
-* The SDC files source the port-budget procedures of the sign-off
-  installation (/opt/signoff/sdc.tcl), which pick the register nearest the
-  mean clock arrival as the reference of every budget. A session without
-  that installation cannot read the files as they stand, and section 5
-  gives the budgets that they set.
+* The budgets of the shipped SDC name a register of the shipped netlist as
+  their reference, so the file serves that netlist alone. A netlist with
+  other register names needs the constraints resolved again.
+* The shipped SDC takes one reference register for all three corners. The
+  sign-off reads the project's constraints in one session per corner, each
+  with the register nearest the mean at that corner, so its reference can
+  be another register, nearer the mean at that corner. The header gives the
+  arrival of the shipped reference at each corner.
 * The timing of every path through an SRAM rests on the typical-only
   ``fakeram`` views with a 10% derate, and is an estimate.
 * The top's views are written from route-11a, which is not signed off

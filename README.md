@@ -84,7 +84,8 @@ check, and the ECO's bench, flow, proof and scan shift. `make signoff`
 rebuilds every level of both revisions, runs the whole sign-off of each and
 then the project's own checks (`make own-checks`). `make handoff` builds the
 hand-off views of both revisions with a manifest (doc/integration.rst,
-section 8).
+section 8), and `make check-handoff-sdc` times each shipped SDC in plain
+OpenSTA against the project's constraints (section 8.4).
 
 ## Tools
 
