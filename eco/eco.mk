@@ -87,10 +87,13 @@ $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract/cce_partition_FF.lib &: $(E
 # -----------------------------------------------------------------------------
 # Top layout
 # -----------------------------------------------------------------------------
-# The top keeps its layout where the ECO partition keeps its abstract: the
-# rule stops if the LEF differs, since the top would then need a change of
-# its own. It is timed again with the new views, and its GDS takes the ECO
-# partition's.
+# The top keeps its layout where the ECO partition keeps its outline and
+# pins: the rule stops if they differ, since the top would then need a change
+# of its own. Obstructions that the change moved (on route-12, 13 shapes on
+# M2 to M4 near the northwest corner, inside the 3 um band that the abstract
+# keeps as drawn) are checked against the top's routes by the router's rule
+# check in each copy of the partition. The top is timed again with the new
+# views, and its GDS takes the ECO partition's.
 ECO_TOP          := $(ECO_BUILD)/cce_top
 ECO_TOP_FINISHED := $(ECO_TOP)/11_finish.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.spef $(ECO_TOP)/final.v
 
@@ -99,9 +102,16 @@ ECO_TOP_FINISHED := $(ECO_TOP)/11_finish.odb $(ECO_TOP)/final.def $(ECO_TOP)/fin
 eco-top: $(ECO_TOP)/final.gds
 
 $(ECO_TOP_FINISHED) &: $(BUILD)/cce_top/11_finish.odb $(ECO_PARTITION)/abstract/cce_partition_FF.lib \
-                       $(call stamp,flow/eco_views.tcl flow/common.tcl flow/settings/cce_top.tcl)
-	cmp $(BUILD)/cce_partition/abstract/cce_partition.lef $(ECO_PARTITION)/abstract/cce_partition.lef
+                       $(call stamp,flow/eco_views.tcl flow/eco_abstract_drc.tcl flow/common.tcl flow/settings/cce_top.tcl)
 	mkdir -p $(ECO_TOP)/logs
+	python3 scripts/compare_abstract.py $(BUILD)/cce_partition/abstract/cce_partition.lef \
+	    $(ECO_PARTITION)/abstract/cce_partition.lef --changes $(ECO_TOP)/abstract_changes.txt
+	if [ -s $(ECO_TOP)/abstract_changes.txt ]; then \
+	    LEVEL=cce_top BUILD_DIR=$(ECO_TOP) BASE_DIR=$(BUILD)/cce_top \
+	        PARTITION_LEF=$(ECO_PARTITION)/abstract/cce_partition.lef CHANGES=$(ECO_TOP)/abstract_changes.txt \
+	        $(PNR) $(PNR_FLAGS) flow/eco_abstract_drc.tcl > $(ECO_TOP)/logs/eco_abstract_drc.log 2>&1 \
+	        || (tail -n 30 $(ECO_TOP)/logs/eco_abstract_drc.log; exit 1); \
+	fi
 	LEVEL=cce_top BUILD_DIR=$(ECO_TOP) BASE_DIR=$(BUILD)/cce_top $(ROUTE_CORNERS) FLOW_HOOKS=$(FLOW_HOOKS) \
 	    $(PNR) $(PNR_FLAGS) flow/eco_views.tcl > $(ECO_TOP)/logs/eco_views.log 2>&1 \
 	    || (tail -n 30 $(ECO_TOP)/logs/eco_views.log; exit 1)
