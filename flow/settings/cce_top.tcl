@@ -112,6 +112,10 @@ set repair(max_wire_length)   180
 # Faster flavours that a clock gate whose enable misses setup may take
 # (routed_repair.tcl)
 set repair(gate_flavours)     {L SL}
+# Paths still short of this much setup on the routed top take faster flavours
+# of their cells, from the endpoint back (routed_repair.tcl): route-13 ended
+# at -2.5 ps on an mf_wr_data output and -0.4 ps on a restore data output.
+set repair(routed_setup_margin) 3
 set repair(paths)             20
 set repair(wns_target)        -33.0
 # The port buffers that feed the top's own logic are held (repair_place.tcl).
