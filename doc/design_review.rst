@@ -83,22 +83,23 @@ plan's own, from the closure runs. The findings are listed below.
 ====  ============================================  ========  ==============================================  ===========================
 Case  Failing case                                  Severity  Fix                                             Covered by
 ====  ============================================  ========  ==============================================  ===========================
-R10   Clock latency had no budget: each port path   high      A latency budget per level (specification       route-12 clock arrival
-      pays about 13% of 600 ps at SS, and the top             9.4); the partition tree of section 7.1 is      table (295.8 ps at SS,
-      missed by 20.8 ps on its port paths and 43.7            built: trunk to the centre, SLVT cells, gate    against 414.2 on route-10);
-      ps flat.                                                copies at the leaves.                           the top: open
+R10   Clock latency had no budget: each port path   high      A latency budget per level (specification       route-12 and route-14 clock
+      pays about 13% of 600 ps at SS, and the top             9.4); the trees of section 7.1 are built:       arrival tables (295.8 ps in
+      missed by 20.8 ps on its port paths and 43.7            trunks of SLVT buffers, gate copies at the      the partition at SS, 414.2
+      ps flat.                                                leaves.                                         on route-10); route-14 flow
+                                                                                                              and flat timing
 C1    The budget of 9.4 (501 ps) replaces the       high      Section 9.4 gives the built partition's         route-12 port slack,
-      plan's 350 ps without the port budgets being            measured latency (295.8 ps at SS), under the    signoff-11 slack; the top's
-      derived again.                                          plan's 350 ps in all only if the top reaches    budgets: open
-                                                              its pins in about 55 ps, which it does not;
-                                                              the partition's port budgets (9.2) stand.
+      plan's 350 ps without the port budgets being            measured latency (295.8 ps at SS) and moves     signoff-11 slack; route-14
+      derived again.                                          its budget to 300 ps; the partition's port      port slack in the flow
+                                                              budgets (9.2) stand and are met.
 C2    The derivation's pin positions imply          high      None: the outline is the specification's        ``make check-floorplans``;
       partitions of 236 um and a top wider than               section 8.1, sized from the 63% utilization of  die area in the README
       906 um.                                                 the synthesized cells, and is the one of
                                                               route-10 and route-12.
-C3    No port path is shown to close at either      high      The partition's port paths are reported on      route-12 port slack table,
-      level.                                                  route-12 and signed off; the top's wait for a   signoff-11; the top: open
-                                                              top built on the new views.
+C3    No port path is shown to close at either      high      The partition's port paths are reported on      route-12 port slack,
+      level.                                                  route-12 and signed off; the top's meet in the  signoff-11; route-14 port
+                                                              flow on route-14 and miss flat timing by 8.4    slack and flat timing
+                                                              ps on the save inputs (listed).
 C4    The tree of the derivation is not the tree    high      Section 9.4 gives the built tree's stages       route-12 clock report (free
       of 7.1, and a gate copy that drives 32                  beside the model; the tree builder balances     and gated branches 4 ps
       registers is slower than a buffer leaf.                 the copies against the buffer leaves; the ECO   apart at SS); ECO layout
@@ -111,17 +112,20 @@ C5    Only direction gates and the restore data     high      The gates are the 
 C6    The offset loop's registers may hang from     high      None taken: the loop lies in its region under   route-12 and signoff-11
       different branches below the centre.                    the SRAM row, and its paths are timed with the  setup at SS (the loop not
                                                               tree in place.                                  reported apart)
-C7    The top's own registers are not balanced to   medium    Open: the top's tree of 7.1 is not built.       the top's clock arrival
-      the partitions' registers, and top-to-                                                                  table: open
-      partition paths share little clock.
-C8    No tree for axi_clk; a delay line at its      medium    Open with the top's tree; the flow delays       route-11a clock_follow
-      root cannot track clk from SS to FF.                    axi_clk with cells of two flavours and trims    reports; open for the new
-                                                              it on the routed top.                           tree
+C7    The top's own registers are not balanced to   medium    The top's trunk ends midway between the         route-14 clock report (49.7
+      the partitions' registers, and top-to-                  partition pins and the builder balances the     ps of skew at SS); flat
+      partition paths share little clock.                     own registers to the partitions' insertion;     timing
+                                                              they stand about 8 ps early at SS, against 5
+                                                              ps planned (open).
+C8    No tree for axi_clk; a delay line at its      medium    axi_clk gets the builder's tree from its own    route-14 clock_follow
+      root cannot track clk from SS to FF.                    port and follows clk by delay cells whose       reports; flat timing at SS
+                                                              flavour the routed repair trims; tracking       and FF
+                                                              across corners is read in flat timing.
 C9    An SRAM leaf fed from a register leaf may     medium    The flow feeds each SRAM leaf from the nearest  route-12
       sit behind a gate, and cannot be trimmed.               free-clock register leaf, never behind a gate;  reports/sram_clocks.rpt and
                                                               SRAM pins arrive 8.8 ps after the registers at  clock report; signoff-11
                                                               SS.                                             gatesim
-C10   The figures describe trees that are not       medium    Section 9.4 keeps the model as an estimate and  route-12 clock report at
-      built, and the FF wire delays do not follow             gives the measured partition at SS, TT and FF;  SS, TT and FF; SLVT share
-      from one extraction.                                    the top's figures stay estimates.               0.73%
+C10   The figures describe trees that are not       medium    Section 9.4 keeps the model as an estimate and  route-12 and route-14 clock
+      built, and the FF wire delays do not follow             gives the measured partition at SS, TT and FF;  reports at SS, TT and FF;
+      from one extraction.                                    both trees are now built.                       SLVT share 0.73%
 ====  ============================================  ========  ==============================================  ===========================
