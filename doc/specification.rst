@@ -429,23 +429,22 @@ Leaves              ``BUFx6f`` to           beside at most 32 registers
 SRAM leaves         as the register leaf    beside the SRAM clock pin
 ==================  ======================  ==============================
 
-At the top, the tree below is planned and not yet built by the flow, which
-still builds the top's tree from the clock port with the tree builder alone.
-The clock enters at the foot of the notch. A root buffer there drives a
-117 um feed along the fabric strip to the point midway between the
-four partition clock pins. Two arm buffers drive 128 um arms west and east
-to the midpoints of the two pin pairs, where six branch buffers each drive
-123 um, four to the partition pins and two to the roots of the top's own
-registers. Each partition pin is therefore 368.6 um of wire from the port,
-which is also the direct distance to partition 0's pin, so the balance
-costs no wire. The feed, arms and branches run on M6 in the fabric strip,
-with their drops on M7. The top's own registers and SRAMs (6,134 clock
-pins in the west arm and the fabric strip) hang from the two own roots, each
-the partition's tree over one half of the west arm (296 x 210 um). They are
-balanced to the partitions' registers within 10 ps at SS and FF, so that the
+At the top, the clock enters at the foot of the notch. A trunk of three SLVT
+``BUFx12f`` runs 117 um along the fabric strip to the point midway between
+the four partition clock pins, and the tree builder's SLVT levels below it
+reach the partition pins and the top's own registers and SRAMs (6,134 clock
+pins in the west arm and the fabric strip), balanced against the
+partitions' insertion as their timing views give it. The own registers are
+to stand within 10 ps of the partitions' registers at SS and FF, so that the
 port budgets' reference is the same register whether the top is timed flat
-or on the partitions' views. ``axi_clk`` is delayed at its root to follow
-``clk``.
+or on the partitions' views. ``axi_clk`` has the builder's tree from its own
+port and is delayed at its root to follow ``clk``. The estimate of section
+9.4 takes a fuller plan below the trunk: two arm buffers driving 128 um arms
+west and east to the midpoints of the two pin pairs, and six branch buffers
+of 123 um each, four to the partition pins and two to roots of the top's own
+registers, which puts every partition pin 368.6 um of wire from the port.
+The arms and branches are not built; the builder's levels stand in their
+place.
 
 7.2 Resets
 ----------
@@ -804,9 +803,11 @@ Against route-10 the partition's latency falls by 118.4 ps at SS and by
 40.0 ps at FF, so each port path gains about 15 ps at SS, and the hold
 buffers on the port paths at FF need about 5 ps less. The partition's port
 budgets (section 9.2) are counted from the mean arrival and stand
-unchanged; route-12 meets them with at least 9.2 ps of setup at SS. Whether
-the top's port paths close on these views depends on the top's own tree,
-which is not yet built (section 7.1).
+unchanged; route-12 meets them with at least 9.2 ps of setup at SS. On
+these views the top's trunk of section 7.1 reaches the partition pins at
+186 ps at SS (run route-14, against 206 to 222 ps on route-11a), and the
+top's port paths meet on the views with at least 3.1 ps; timed flat, the
+save inputs still miss by 8.4 ps.
 
 10 Sizing
 =========
