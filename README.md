@@ -30,9 +30,10 @@ unless a sign-off run is named.
   clock tree).
 - ECO partition: **signed off** (SIGNOFF PASS, run signoff-eco-3, on eco-2).
 - Top, both revisions: **not signed off**. The top meets in the flow (+3.1 ps
-  setup, +7.2 ps hold) but misses by 8.4 ps in flat timing, and no sign-off
-  run of the top was made on route-14; its whole sign-off has not finished
-  on this machine before (a 'tool:' row).
+  setup, +7.2 ps hold) but misses by 8.4 ps in flat timing, and an --only
+  run of the sign-off command (top14) reads -1.4 ps of setup on 10 save
+  inputs; no whole run of the top was made on route-14, and its whole
+  sign-off has not finished on this machine before (a 'tool:' row).
 - Release 1.0 has **not** been made: `make signoff` and `make handoff` have
   not yet run from a clean checkout of a release commit.
 
@@ -58,7 +59,7 @@ unless a sign-off run is named.
 | Mutants | 85% of 30, 70% of 20 in control | base: partition 28 of 30 (signoff-11); top 28 of 30, 19 of 20; ECO lines 83 caught and 22 proved of 105 | signoff-11, mutants-9f, bench-gaps |
 | Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-12, route-14, eco-2 |
 | Scan shift through every chain | passes | 23,895 registers (base), 23,912 (ECO) | route-12, eco-2 |
-| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition PASS (29 checks); top: none on route-14 | signoff-11, signoff-eco-3 |
+| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition PASS (29 checks); top: no whole run (--only: slack -1.4 ps open, electrical and corners pass) | signoff-11, signoff-eco-3, top14 |
 
 ## Revisions
 
@@ -119,8 +120,9 @@ the plan's 5 ps.
 Global overflow before detailed routing is 1 gcell edge at each level; the
 detailed router leaves no violation there.
 
-No sign-off run of the top was made on route-14: the partition's runs held
-the machine, and the top's must run alone. Its whole sign-off has not
+Only part of the top's sign-off ran on route-14 (top14: slack open at
+-1.4 ps, electrical and corners passing, clocks stopped unfinished): the
+partition's runs held the machine, and the top's must run alone. Its whole sign-off has not
 finished on this machine before (in signoff-3 and signoff-5 the sign-off
 command's own process grew past 40 GB during DRC, a 'tool:' row), and the
 router's own count and `make check-routed` stand in for the top's DRC. The
