@@ -168,20 +168,30 @@ proc read_constraints {} {
   set_dont_use $::design(dont_use)
 }
 
-# Setup reserve kept in hand at chosen registers (repair(reserve_registers)):
-# while repair runs, the setup uncertainty at their clock pins is raised by
-# repair(reserve_ps) over the constraints' own (repair(setup_uncertainty)), so
-# that repair keeps that much slack into them; reports see the constraints'
-# figure again. A level without the setting holds no reserve.
+# Setup reserve kept in hand at chosen registers (repair(reserve_registers))
+# or clock pins (repair(reserve_pins)): while repair runs, the setup
+# uncertainty at those clock pins is raised by repair(reserve_ps) over the
+# constraints' own (repair(setup_uncertainty)), so that repair keeps that much
+# slack into them; reports see the constraints' figure again. A level without
+# either setting holds no reserve.
 proc hold_reserve {on} {
-  if {![info exists ::repair(reserve_registers)]} {
+  set patterns {}
+  if {[info exists ::repair(reserve_registers)]} {
+    foreach pattern $::repair(reserve_registers) {
+      lappend patterns "$pattern/CLK"
+    }
+  }
+  if {[info exists ::repair(reserve_pins)]} {
+    lappend patterns {*}$::repair(reserve_pins)
+  }
+  if {![llength $patterns]} {
     return
   }
   set pins {}
-  foreach pattern $::repair(reserve_registers) {
-    set found [get_pins -quiet "$pattern/CLK"]
+  foreach pattern $patterns {
+    set found [get_pins -quiet $pattern]
     if {![llength $found]} {
-      error "reserve: no register matches $pattern"
+      error "reserve: no clock pin matches $pattern"
     }
     lappend pins {*}$found
   }

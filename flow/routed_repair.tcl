@@ -285,6 +285,23 @@ if {[info exists cts(follow)]} {
   close $follow
 }
 
+# -----------------------------------------------------------------------------
+# Hold buffers that the repair rounds added on close paths
+# -----------------------------------------------------------------------------
+# The repair rounds pad for hold by their own working parasitics. On the top
+# of route-15 they put a BUFx2 on each network save input ahead of its port
+# buffer, leaving 6.1 ps of setup in the flow with 32.2 ps of hold slack
+# through the new buffer (11.9 ps of delay at FF); the sign-off command read
+# those inputs of route-14 7.6 ps worse than the flow did. Where the level
+# asks for it (repair(late_trim_hold_margin)), the same rule as above runs
+# again on the repaired layout. No repair round follows, so the pass keeps
+# its own, larger hold margin.
+if {[info exists repair(late_trim_hold_margin)] && [route_clean]} {
+  extract_layout $build_dir/routed.spef
+  set below [expr {[info exists repair(trim_setup_below)] ? $repair(trim_setup_below) : 0.0}]
+  trim_hold_buffers $repair(late_trim_hold_margin) $below $reports/hold_trim_late.rpt
+}
+
 extract_layout $build_dir/routed.spef
 report_stage_timing $reports/routed_timing.rpt $repair(paths)
 check_antennas -report_file $reports/routed_antenna.rpt

@@ -116,6 +116,24 @@ set repair(gate_flavours)     {L SL}
 # of their cells, from the endpoint back (routed_repair.tcl): route-13 ended
 # at -2.5 ps on an mf_wr_data output and -0.4 ps on a restore data output.
 set repair(routed_setup_margin) 3
+# Hold buffers come out of paths under this much setup slack while their
+# hold slack allows (routed_repair.tcl). The sign-off command read the
+# network save inputs of route-14 7.6 ps worse than the flow did (-1.4 ps in
+# top14 against +6.2 ps), and those paths each carry a hold buffer at the port
+# with about 32 ps of hold slack through it.
+set repair(trim_setup_below)  15
+# Hold slack that the second pass of that rule, after the repair rounds,
+# keeps through each buffer that it takes out (routed_repair.tcl)
+set repair(late_trim_hold_margin) 10
+# Setup reserve at the partitions' clock pins while repair runs
+# (common.tcl, hold_reserve). The sign-off command extracts the slow corner
+# with maximum RC, which lengthens the top's tree to its own registers (the
+# port budgets' reference) by more than its tree to the partition pins: in
+# top14 the reference stood 19.3 ps later than in the flow and the partition
+# pin 11.2 ps later, and paths captured in a partition lost 7.6 ps.
+set repair(reserve_pins)      {u_partition_*/clk}
+set repair(reserve_ps)        10
+set repair(setup_uncertainty) 20
 set repair(paths)             20
 set repair(wns_target)        -33.0
 # The port buffers that feed the top's own logic are held (repair_place.tcl).
