@@ -16,9 +16,17 @@ SYNTH          = $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# A layout repeats exactly only at a fixed thread count, so each one keeps
+# the count of the runs that it was judged on: the partition 8 (route-12),
+# the top 4 (route-14, route-15) and the ECO stage on the partition 4 (eco-2).
+PNR_THREADS_cce_partition ?= 8
+PNR_THREADS_cce_top       ?= 4
+PNR_THREADS_eco           ?= 4
 PNR_THREADS   ?= 8
 PNR           := laypnr
-PNR_FLAGS     := -no_init -exit -threads $(PNR_THREADS)
+# Options of a session for $(1), a level or eco
+pnr_flags      = -no_init -exit -threads $(or $(PNR_THREADS_$(1)),$(PNR_THREADS))
+PNR_FLAGS      = $(call pnr_flags,$(LEVEL))
 
 # ----------------------------------------------------------------------------
 # Simulation
