@@ -71,17 +71,18 @@ $(ECO_ROUTED): $(BUILD)/cce_partition/10_routed_repair.odb $(BUILD)/cce_partitio
                $(call stamp,flow/functional_eco.tcl flow/common.tcl flow/settings/cce_partition.tcl)
 	mkdir -p $(ECO_PARTITION)/logs
 	LEVEL=cce_partition BUILD_DIR=$(ECO_PARTITION) BASE_DIR=$(BUILD)/cce_partition $(ROUTE_CORNERS) \
-	    FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(PNR_FLAGS) flow/functional_eco.tcl > $(ECO_PARTITION)/logs/functional_eco.log 2>&1 \
+	    FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(call pnr_flags,eco) flow/functional_eco.tcl > $(ECO_PARTITION)/logs/functional_eco.log 2>&1 \
 	    || (tail -n 30 $(ECO_PARTITION)/logs/functional_eco.log; exit 1)
 
 $(ECO_FINISHED) &: $(ECO_ROUTED) $(call stamp,flow/finish.tcl)
 	LEVEL=cce_partition BUILD_DIR=$(ECO_PARTITION) $(ROUTE_CORNERS) FLOW_HOOKS=$(FLOW_HOOKS) \
-	    $(PNR) $(PNR_FLAGS) flow/finish.tcl > $(ECO_PARTITION)/logs/finish.log 2>&1 \
+	    $(PNR) $(call pnr_flags,eco) flow/finish.tcl > $(ECO_PARTITION)/logs/finish.log 2>&1 \
 	    || (tail -n 30 $(ECO_PARTITION)/logs/finish.log; exit 1)
 
 $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract/cce_partition_FF.lib &: $(ECO_FINISHED)
 	rm -rf $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/abstract
-	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_partition $(addprefix -o ,$(ECO_FINISHED)) \
+	$(MAKE) BUILD=$(ECO_BUILD) LEVEL=cce_partition PNR_THREADS_cce_partition=$(PNR_THREADS_eco) \
+	    $(addprefix -o ,$(ECO_FINISHED)) \
 	    $(ECO_PARTITION)/final.gds abstract
 
 # -----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # Physical stages from floorplan to detailed placement
 # =============================================================================
 
-# PNR and PNR_FLAGS come from the tool include.
+# PNR and pnr_flags (the session's options for a level) come from the tool
+# include.
 FLOW_BUILD   := $(BUILD)/$(LEVEL)
 FLOW_NETLIST := $(BUILD)/synth/$(LEVEL)/$(LEVEL).v
 FLOW_VIEWER  ?= openroad -no_init -exit
@@ -19,7 +20,7 @@ hook = $(call stamp,$(wildcard $(FLOW_HOOKS)/$(1).tcl))
 define flow_stage
 	mkdir -p $(BUILD)/$(2)/logs
 	LEVEL=$(2) BUILD_DIR=$(BUILD)/$(2) NETLIST=$(BUILD)/synth/$(2)/$(2).v FLOW_HOOKS=$(FLOW_HOOKS) $(3) \
-	    $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(BUILD)/$(2)/logs/$(1)$(4).log 2>&1 \
+	    $(PNR) $(call pnr_flags,$(2)) flow/$(1).tcl > $(BUILD)/$(2)/logs/$(1)$(4).log 2>&1 \
 	    || (tail -n 30 $(BUILD)/$(2)/logs/$(1)$(4).log; exit 1)
 endef
 
