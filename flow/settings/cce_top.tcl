@@ -118,21 +118,25 @@ set repair(gate_flavours)     {L SL}
 set repair(routed_setup_margin) 3
 # Hold buffers come out of paths under this much setup slack while their
 # hold slack allows (routed_repair.tcl). The sign-off command read the
-# network save inputs of route-14 7.6 ps worse than the flow did (-1.4 ps in
-# top14 against +6.2 ps), and those paths each carry a hold buffer at the port
-# with about 32 ps of hold slack through it.
-set repair(trim_setup_below)  15
+# network save inputs 7.6 ps (top14) to 16.1 ps (top15) worse than the flow
+# did, and those paths each carried a hold buffer at the port with about 32
+# ps of hold slack through it; at the same reference the sign-off command
+# reads their hold better than the flow.
+set repair(trim_setup_below)  30
 # Hold slack that the second pass of that rule, after the repair rounds,
 # keeps through each buffer that it takes out (routed_repair.tcl)
 set repair(late_trim_hold_margin) 10
 # Setup reserve at the partitions' clock pins while repair runs
-# (common.tcl, hold_reserve). The sign-off command extracts the slow corner
-# with maximum RC, which lengthens the top's tree to its own registers (the
-# port budgets' reference) by more than its tree to the partition pins: in
-# top14 the reference stood 19.3 ps later than in the flow and the partition
-# pin 11.2 ps later, and paths captured in a partition lost 7.6 ps.
+# (common.tcl, hold_reserve). The sign-off command's extraction gives the
+# clock nets more capacitance than the flow's (10% on the top's trunk net
+# clock_trunk_2_net in top15), which lengthens the top's tree to its own
+# registers (the port budgets' reference, about 480 ps down) by more than its
+# tree to the partition pins (about 175 ps): in top15 the reference stood
+# 26.2 ps later than in the flow and the partition pin 10.0 ps later, and the
+# save input net_save_data[1978] read -1.0 ps where the flow read +15.1 ps
+# (top14 on route-14: 7.6 ps lost).
 set repair(reserve_pins)      {u_partition_*/clk}
-set repair(reserve_ps)        10
+set repair(reserve_ps)        25
 set repair(setup_uncertainty) 20
 set repair(paths)             20
 set repair(wns_target)        -33.0
