@@ -306,6 +306,37 @@ if {$level eq "cce_top"} {
   }
 
   # ---------------------------------------------------------------------------
+  # Routing keep-outs inside the partitions
+  # ---------------------------------------------------------------------------
+  # The partition's abstract keeps its metal as drawn in a band along each
+  # edge, so that the top's router reaches the pins from outside; the top's
+  # wires may enter that band. A revision that changes the partition's metal
+  # there needs the top's wires to stay clear of it, since the top keeps its
+  # layout for every revision. Each box of floorplan(partition_keepouts)
+  # (layers, then the box in the partition's own frame, in um) becomes a
+  # routing obstruction in every copy of the partition.
+  if {[info exists floorplan(partition_keepouts)]} {
+    set tech [ord::get_db_tech]
+    foreach {name orient} $floorplan(partitions) {
+      set transform [[$block findInst $name] getTransform]
+      foreach {layers box} $floorplan(partition_keepouts) {
+        lassign $box x1 y1 x2 y2
+        set rect [odb::Rect]
+        $rect init [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                   [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $transform apply $rect
+        foreach layer $layers {
+          odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+        puts $report [format "%-28s %s keep-out %.3f %.3f %.3f %.3f um" "keep-out in $name" $layers \
+          [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
+          [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+      }
+    }
+  }
+
+  # ---------------------------------------------------------------------------
   # Pins and taps
   # ---------------------------------------------------------------------------
   source flow/pins.tcl

@@ -39,6 +39,12 @@ set floorplan(bank_index)     {g_bank\\?\[([0-9]+)}
 set floorplan(bank_channel)   10.8
 set floorplan(bank_gap)       8.64
 set floorplan(arm_end_bank)   3
+# Routing keep-out in each partition around the metal that the raw-fallback
+# revision moves in the partition's edge band (13 shapes on M2 to M4 at x =
+# 40.2 to 42.4 um, y = 226.2 to 226.9 um in the partition's frame, listed by
+# scripts/compare_abstract.py), grown by 1.2 um: route-16's wires met 9 of
+# them in make eco-top, where route-14's met none.
+set floorplan(partition_keepouts) {{M2 M3 M4} {38.9 225.0 43.6 228.2}}
 set floorplan(tap_cell)       TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)   25
 
@@ -66,7 +72,11 @@ set pdn(rail_pitch)           0.54
 set pdn(m5_width)             0.12
 set pdn(m5_spacing)           0.072
 set pdn(m5_pitch)             5.4
-set pdn(m5_offset)            0.300
+# The offset puts an M5 pair into each end of the rows in the channel between
+# index banks 2 and 3 (VSS at x = 462.46 and 467.86 um), where the offset of
+# 0.3 left the west end of those rows 4.4 um of 18 nm M1 and M2 rail from
+# the nearest stripe: in top15 the cells there dropped 10.2 mV of VDD.
+set pdn(m5_offset)            1.3
 set pdn(m6_width)             0.288
 set pdn(m6_spacing)           0.096
 set pdn(m6_pitch)             5.4
