@@ -270,9 +270,10 @@ total              109.5
 
 Leakage is 1.1 mW of the total. The four partitions of one engine come to
 about 438 mW at the same workload, an estimate from the one measured
-partition. The top's own power is not available: the only sign-off run that
-passed the top's power check (signoff-4, on the route-4 top) was stopped
-before it wrote its report, and no run of route-11a reached that check.
+partition. The top, with each partition counted at the 116 mW of its own
+run (signoff-11, route-12), draws 551.7 mW in the sign-off command's power
+check on route-18 (run top18, an --only run; the top has no whole sign-off
+run).
 
 6.2 Static IR drop
 ------------------
@@ -286,11 +287,15 @@ Level          Rail    Limit   Drop              Run
 =============  ======  ======  ================  ================================
 cce_partition  VDD     2.0%    0.97% (6.78 mV)   signoff-10
 cce_partition  VSS     2.0%    0.92% (6.41 mV)   signoff-10
-cce_top        both    1.0%    not available     no sign-off IR run of route-11a
+cce_top        VDD     1.0%    2.07% (14.5 mV)   top18 (route-18), open
+cce_top        VSS     1.0%    2.09% (14.6 mV)   top18 (route-18), open
 =============  ======  ======  ================  ================================
 
 The partition's drop is taken against its own M6 pin shapes as ideal
-sources. The top's own drop, from its M7 pins to those M6 pins, adds to it,
+sources. The top's figure is the drop at partition 3's centre line, where
+the sign-off command takes each partition's current into the M6 stripes of
+its abstract, 5.0 um from the nearest M7 strap; the top's own cells drop at
+most 1.16% (runs/README.rst, section 2.51). It is an open item. The top's own drop, from its M7 pins to those M6 pins, adds to it,
 and so does the drop of the chip's grid down to the top's M7 pins.
 
 7 Metal layers
