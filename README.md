@@ -19,21 +19,27 @@ Two revisions ship: the base, and the raw-fallback change (`FALLBACK` field
 N, specification section 11 as patched by eco/), made as a functional ECO on
 the base's routed partition. The figures below come from the layouts of
 main's flow: the partition of commit 4501dbf (route-12), which main
-rebuilds unchanged, the top of commit 8d43c56 (route-14) on route-12's
+rebuilds unchanged, the top of commit 51b7180 (route-18) on route-12's
 views, and the ECO stage of commit ec5806d (eco-2); each names its run in
 runs/README.rst. Both clock trees start with a planned trunk of SLVT buffers
 (specification, section 7.1), which took the partition's mean clock latency
 at SS from 414.2 to 295.8 ps. Routed timing is the flow's own extraction
-unless a sign-off run is named.
+unless a sign-off run is named. Each layout is made at a pinned thread count
+(tools/README.rst), and a clean build repeats route-12 and the top byte for
+byte.
 
 - Base partition: **signed off** (SIGNOFF PASS, run signoff-11, on the new
   clock tree).
 - ECO partition: **signed off** (SIGNOFF PASS, run signoff-eco-3, on eco-2).
-- Top, both revisions: **not signed off**. The top meets in the flow (+3.1 ps
-  setup, +7.2 ps hold) but misses by 8.4 ps in flat timing, and an --only
-  run of the sign-off command (top14) reads -1.4 ps of setup on 10 save
-  inputs; no whole run of the top was made on route-14, and its whole
-  sign-off has not finished on this machine before (a 'tool:' row).
+- Top, both revisions: **not signed off**. The top meets in the flow (+3.7 ps
+  setup, +9.1 ps hold) and in flat timing (+2.2 ps setup, +9.1 ps hold,
+  route-18). Of the sign-off command's checks, 20 passed on route-15 (top15);
+  on route-18 (top18) slack passes (+3.1 ps setup, +6.3 ps hold) and IR drop fails (2.07% at the partitions' centre lines, where the sign-off command takes their current). The routing check reads thousands of end-of-line markers where
+  the top's wires end on the partitions' pins, which the flow's router does
+  not count. The top's DRC ran out of memory at -j 6 and -j 10 before. Tried
+  again alone at -j 2 (top18-drc), it held about 12 GB but checked only 40
+  of 931 windows in 13 minutes, so it was stopped; no whole top run has been
+  made.
 - Release 1.0 has **not** been made: `make signoff` and `make handoff` have
   not yet run from a clean checkout of a release commit.
 
@@ -42,8 +48,8 @@ unless a sign-off run is named.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 666.7 ps | base +8.5 ps setup, +6.1 ps hold (flow), +2.3 ps and +8.1 ps at sign-off; ECO +6.7 ps, +6.1 ps (flow), +2.8 ps and +7.5 ps at sign-off | route-12, signoff-11, eco-2, signoff-eco-3 |
-| Core clock at SS, top | 666.7 ps | +3.1 ps setup, +7.2 ps hold (flow), also with the ECO views; flat -8.4 ps setup (save inputs), +6.9 ps hold in both modes | route-14, eco-2 |
-| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 295.8 ps mean in the partition (budget moved to 300 ps, specification 9.4); 186 ps to the pins | route-12, route-14 |
+| Core clock at SS, top | 666.7 ps | +3.7 ps setup, +9.1 ps hold (flow), also with the ECO views; flat +2.2 ps setup, +9.1 ps hold in both modes; sign-off +3.1 ps setup, +6.3 ps hold | route-18, top18 |
+| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 295.8 ps mean in the partition (budget moved to 300 ps, specification 9.4); 186 ps to the pins on route-14, not measured again on route-18 | route-12, route-14 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
 | Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
 | Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
@@ -53,13 +59,14 @@ unless a sign-off run is named.
 | Reserve into the C4 size and mode registers | 250 ps in the base | 336.1 ps base; 45.7 ps left after the change | route-12, eco-2 |
 | ECO size | at most 300 cells added or resized, 1% moved | 195 added, 8 resized in place, 0 moved; clock tree, pins and outline unchanged | eco-2, signoff-eco-3 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 25.3 ps at SS, 21.9 ps at TT, 32.4 ps slew at TT; ECO 33.9 ps slew at TT | route-12, eco-2 |
-| Clock skew, top | balanced to the partitions' insertion | 49.7 ps at SS, 43.5 ps at TT (own limit 60 ps) | route-14 |
-| Router violations | none | 0 at both levels and in the ECO; global overflow before detailed routing 1 gcell edge of 1 track at each level (listed) | route-12, route-14, eco-2 |
+| Clock skew, top | balanced to the partitions' insertion | 49.7 ps at SS, 43.5 ps at TT (own limit 60 ps); not measured again on route-18, whose tree is built by the same steps | route-14 |
+| Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 1 gcell edge of 1 track in the partition and 2 at the top (listed); the sign-off command's rule check of the top: 18,177 end-of-line markers at the partitions' pins in the strips read before it was stopped | route-12, route-18, eco-2, top15 |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels, both revisions | signoff-11, eco-bench |
 | Mutants | 85% of 30, 70% of 20 in control | base: partition 28 of 30 (signoff-11); top 28 of 30, 19 of 20; ECO lines 83 caught and 22 proved of 105 | signoff-11, mutants-9f, bench-gaps |
-| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-12, route-14, eco-2 |
+| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-12, route-18, eco-2 |
 | Scan shift through every chain | passes | 23,895 registers (base), 23,912 (ECO) | route-12, eco-2 |
-| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition PASS (29 checks); top: no whole run (--only: slack -1.4 ps open, electrical and corners pass) | signoff-11, signoff-eco-3, top14 |
+| IR drop, top | at most 1% | 2.07% (VDD) and 2.09% (VSS) at partition 3's centre line, where the sign-off command takes the partition's current; 1.46% in the index channel (top15); route-18: 2.07% at partition 3, 1.16% among the top's own cells (top18) | top15, top18 |
+| Whole sign-off run | SIGNOFF PASS | base partition PASS (28 checks); ECO partition PASS (29 checks); top: no whole run (--only on route-15: 20 checks pass, slack open at -1.0 ps, IR drop 2.07% fails, routing markers; route-18: slack, power, electrical, corners and parasitics pass, IR drop fails) | signoff-11, signoff-eco-3, top15, top18 |
 
 ## Revisions
 
@@ -91,7 +98,9 @@ designs, the floorplan check, the scan shift simulation, the four-state reset
 check, the index check's reset guard (`make index-guard`), and the ECO's
 bench, flow, proof and scan shift. `make eco-mutants` runs the mutants of
 the lines that the change adds, and `make save-gate-proof` the proof behind
-the top's mutants 11 and 21; neither is in CI. `make signoff` rebuilds every
+the top's mutants 11 and 21; both run in CI. CI stops at once when less
+than 25 GB is free for build/, which the full run fills with about 12 GB.
+`make signoff` rebuilds every
 level of both revisions, runs the whole sign-off of each and then the
 project's own checks (`make own-checks`). `make handoff` builds the hand-off
 views of both revisions with a manifest, and `make check-handoff-sdc` loads
@@ -111,23 +120,35 @@ Misses stand in signoff/pending, each with its figure and cause. The
 specification's section 9.4 moves the clock latency budget from the plan's
 220 ps inside the partition to 300 ps, from the tree as built; the plan's
 figure is not met because the clock pin lies in the northwest corner,
-227 um from the centre, and the trunk alone takes about 90 ps at SS. The
-top's planned trunk is built, and the top meets in the flow (route-14), but
-it misses by 8.4 ps in flat timing on the save inputs, whose paths carry
-three hold buffers inside the partition (124 ps at SS); the top's own
-registers stand about 8 ps before the partitions' registers at SS, against
-the plan's 5 ps.
-Global overflow before detailed routing is 1 gcell edge at each level; the
-detailed router leaves no violation there.
+227 um from the centre, and the trunk alone takes about 90 ps at SS.
 
-Only part of the top's sign-off ran on route-14 (top14: slack open at
--1.4 ps, electrical and corners passing, clocks stopped unfinished): the
-partition's runs held the machine, and the top's must run alone. Its whole sign-off has not
-finished on this machine before (in signoff-3 and signoff-5 the sign-off
-command's own process grew past 40 GB during DRC, a 'tool:' row), and the
-router's own count and `make check-routed` stand in for the top's DRC. The
-partition's survivors 16 and 28 are proved equivalent by hand, outside the
-sign-off command, which still counts them; so are the top's 11 and 21 (`make
-save-gate-proof`). The LANES = 4 misses stand. Release 1.0 has not been
-made: `make signoff` and `make handoff` have not run from a clean checkout
-of a release commit.
+The top's open items, from top15 on route-15 and top18 on route-18
+(runs/README.rst, sections 2.49 to 2.51):
+
+- Slack: the sign-off command's extraction gives the clock nets about 10%
+  more capacitance than the flow's, which moves the top's own registers (the
+  port budgets' reference) later than the partitions' pins and cost the save
+  inputs 16.1 ps against the flow on route-15. The flow now keeps 25 ps of
+  setup in hand at the partitions' clock pins. On route-18 slack passes at sign-off (+3.1 ps setup, +6.3 ps hold, top18).
+- IR drop: the sign-off command takes each partition's 116 mW into the M6
+  stripes of its abstract at the partition's centre line, so the drop there
+  follows the distance to the nearest M7 strap (5.0 um at partition 3). M7
+  straps over the centre lines cost 17.5 to 29.8 ps on the `mf_wr_data`
+  outputs in the trials and were not kept. Route-18 drops 2.07% at partition 3 and 1.16% at a clock buffer in the index channels, against 1%.
+- Routing: the router's rule check in the sign-off command reads
+  Lef58EolKeepOut markers where the top's wires end on the partitions' M5
+  and M4 pins, against the metal that the partition's abstract keeps as
+  obstruction behind and beside the pins; the flow's router counts none.
+  Not resolved.
+- DRC: at -j 2 the top's DRC held about 12 GB. At 40 windows in 13
+  minutes it needs about five hours alone, and it was stopped (top18-drc).
+  The router's own count (`make check-routed`) stands in, and no whole run
+  of the top has been made.
+- Global overflow before detailed routing is 1 gcell edge in the partition
+  and 2 at the top; the detailed router leaves no violation there.
+
+The partition's survivors 16 and 28 are proved equivalent by hand, outside
+the sign-off command, which still counts them; so are the top's 11 and 21
+(`make save-gate-proof`, in CI). The LANES = 4 misses stand. Release 1.0
+has not been made: `make signoff` and `make handoff` have not run from a
+clean checkout of a release commit.
