@@ -123,12 +123,21 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
 # -----------------------------------------------------------------------------
 # One session per corner, since a session with several corners writes the slow
 # clock-to-output into every view.
+# The LEF as written keeps each pin's own metal in the edge band as
+# obstruction of no net, and the router's rule checker then reads end-of-line
+# markers where the top's wires end on the pins (runs/README.rst, section
+# 2.53). scripts/abstract_ports.py moves that metal into the pins' ports; the
+# LEF as written stays beside it as cce_partition_band.lef.
 ABSTRACT_SOURCE ?= 11_finish
 abstract: $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb $(call stamp,flow/abstract.tcl) $(call hook,abstract) \
-                      $(call stamp,constraints/cce_partition_func.sdc)
+                      $(call stamp,constraints/cce_partition_func.sdc scripts/abstract_ports.py)
 	$(call flow_stage,abstract,cce_partition,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_SS)
+	mv $(BUILD)/cce_partition/abstract/cce_partition.lef $(BUILD)/cce_partition/abstract/cce_partition_band.lef
+	python3 scripts/abstract_ports.py $(BUILD)/cce_partition/abstract/cce_partition_band.lef \
+	    $(BUILD)/cce_partition/abstract/cce_partition.lef --report $(BUILD)/cce_partition/logs/abstract_ports.txt \
+	    > $(BUILD)/cce_partition/logs/abstract_ports.log 2>&1 || (cat $(BUILD)/cce_partition/logs/abstract_ports.log; exit 1)
 	$(call flow_stage,abstract,cce_partition,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_TT)
 	$(call flow_stage,abstract,cce_partition,CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_FF)
 
