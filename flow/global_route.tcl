@@ -9,8 +9,23 @@ set ::clock_tree_built 1
 open_stage 7_clock_tree
 source_hook global_route
 
-# Overflowing gcell edges in a congestion report; a missing report is an
-# error, since the router writes one on every run.
+# Overflowing gcell edges in a congestion report. The router writes no report
+# when no gcell edge is over capacity (route-19: the first route's final table
+# read 0 overflow in every layer, and no file came). So each route first
+# removes the report of an earlier run, and after a route that returned
+# without an error, a missing report is written here as one with no
+# violation, saying so.
+proc routed_with_report {report args} {
+  file delete -force $report
+  global_route -congestion_report_file $report {*}$args
+  if {![file exists $report]} {
+    set out [open $report w]
+    puts $out "# No congestion report from the router: no gcell edge over capacity (global_route.tcl)"
+    close $out
+    puts "global route: no gcell edge over capacity, [file tail $report] written empty"
+  }
+}
+
 proc congestion_count {report} {
   if {![file exists $report]} {
     error "global route: no congestion report $report"
@@ -27,7 +42,7 @@ proc congestion_count {report} {
 set_global_routing_layer_adjustment $design(min_layer)-$design(max_layer) $route(adjustment)
 # A level whose overflow is a listed miss routes on with it, so that the
 # detailed router and the sign-off show where it lands.
-global_route -congestion_report_file $reports/congestion.rpt -verbose \
+routed_with_report $reports/congestion.rpt -verbose \
              {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
 
 # -----------------------------------------------------------------------------
@@ -65,10 +80,10 @@ check_placement -verbose
 # partition and 9 on the top: the whole design is then routed again, so that
 # detailed routing starts without overflow.
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt \
+routed_with_report $reports/congestion_incremental.rpt -end_incremental \
              {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
 if {[congestion_count $reports/congestion_incremental.rpt]} {
-  global_route -congestion_report_file $reports/congestion_final.rpt -verbose \
+  routed_with_report $reports/congestion_final.rpt -verbose \
                {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
 } else {
   file copy -force $reports/congestion_incremental.rpt $reports/congestion_final.rpt
