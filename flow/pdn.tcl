@@ -36,6 +36,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "cce_top"} {
   add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) \
                  -pitch $pdn(m7_pitch) -offset $pdn(m7_offset)
+  # The sign-off command feeds each partition's current into its M6 supply
+  # pins at the partition's centre line, up to 5 um from the nearest strap
+  # above (top18: 2.07% at partition 3). Where that distance is large, one
+  # more pair of straps runs over the centre line. The partitions repeat at
+  # one pitch, so a count and an offset pick them out; the grid over the arm,
+  # where the fabric's outputs route, stays as it was.
+  if {[info exists pdn(centre_m7_offset)]} {
+    add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) \
+                   -pitch $pdn(centre_m7_pitch) -offset $pdn(centre_m7_offset) -number_of_straps $pdn(centre_m7_count)
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn(m7_cut_pitch)
 }
 
@@ -52,5 +62,131 @@ define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Straps at the SRAM channels' edges
+# -----------------------------------------------------------------------------
+# One offset for the whole die leaves some channel edges beside the index
+# banks far from an M5 strap that reaches the rails: beside bank 3 the VDD
+# strap at x = 489.59 um straddles the end of the rows and loses its vias to
+# them, and the next one stands 4.6 um into the channel (top18: 8.15 mV,
+# 1.16%, at a clock buffer there). Each channel edge is planned from its own
+# rows: where no strap of either supply that reaches the rails lies within
+# pdn(channel_reach) of the edge, one more pair runs along the edge over the
+# bank's rows. It repeats the via stacks of a strap of the same net at the
+# same heights, so that it meets the same rails and M6 stripes.
+proc channel_straps {} {
+  global pdn
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo   [expr {round($pdn(macro_halo) * $dbu)}]
+  set reach  [expr {round($pdn(channel_reach) * $dbu)}]
+  set width  [expr {round($pdn(m5_width) * $dbu)}]
+  set gap    [expr {round($pdn(m5_spacing) * $dbu)}]
+  set inset  [expr {round($pdn(channel_inset) * $dbu)}]
+  set m5     [[ord::get_db_tech] findLayer M5]
+
+  # Every M5 strap box of each supply: {xMin xMax yMin yMax}
+  foreach net {VSS VDD} {
+    set boxes($net) {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box yMax] - [$box yMin] > 10 * $dbu} {
+          lappend boxes($net) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $box]
+        }
+      }
+    }
+  }
+  # The row boxes, to tell where the rails run
+  set rows [lmap row [$block getRows] { $row getBBox }]
+
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} { continue }
+    set bb [$inst getBBox]
+    set y0 [expr {[$bb yMin] - $halo}]
+    set y1 [expr {[$bb yMax] + $halo}]
+    foreach side {left right} {
+      set edge [expr {$side eq "left" ? [$bb xMin] - $halo : [$bb xMax] + $halo}]
+      # Rows must run beside the edge over the bank's height
+      set beside [expr {$side eq "left" ? $edge - $width : $edge + $width}]
+      set covered 0
+      foreach r $rows {
+        if {[$r xMin] <= $beside && [$r xMax] >= $beside && [$r yMax] > $y0 && [$r yMin] < $y1} { incr covered }
+      }
+      if {$covered == 0} { continue }
+      # Distance from the edge to the nearest strap of each net that lies
+      # wholly over the rows on this side and spans the bank's height
+      set far 0
+      foreach net {VSS VDD} {
+        set best 1e12
+        foreach b $boxes($net) {
+          lassign $b bx0 bx1 by0 by1
+          if {$by0 > $y0 || $by1 < $y1} { continue }
+          set d [expr {$side eq "left" ? $edge - $bx1 : $bx0 - $edge}]
+          if {$d >= 0 && $d < $best} { set best $d }
+        }
+        if {$best > $reach} { set far 1 }
+      }
+      if {!$far} { continue }
+      # The pair starts past the inset, and past any strap that stands
+      # within a spacing of it
+      set start [expr {$side eq "left" ? $edge - $inset : $edge + $inset}]
+      for {set moved 1} {$moved} {} {
+        set moved 0
+        set lo [expr {$side eq "left" ? $start - 2 * $width - $gap : $start}]
+        set hi [expr {$side eq "left" ? $start : $start + 2 * $width + $gap}]
+        foreach net {VSS VDD} {
+          foreach b $boxes($net) {
+            lassign $b bx0 bx1 by0 by1
+            if {$by1 < $y0 || $by0 > $y1} { continue }
+            if {$bx1 + $gap > $lo && $bx0 - $gap < $hi} {
+              set start [expr {$side eq "left" ? $bx0 - $gap : $bx1 + $gap}]
+              set moved 1
+            }
+          }
+        }
+      }
+      set first [expr {$side eq "left" ? $start - 2 * $width - $gap : $start}]
+      foreach net {VSS VDD} x [list $first [expr {$first + $width + $gap}]] {
+        # A template strap of this net that spans the bank's height
+        set template ""
+        foreach b $boxes($net) {
+          lassign $b bx0 bx1 by0 by1
+          if {$by0 <= $y0 && $by1 >= $y1 && $bx1 - $bx0 == $width} { set template $b; break }
+        }
+        if {$template eq ""} { error "channel_straps: no $net strap spans [$inst getName]'s rows" }
+        lassign $template tx0 tx1
+        set dx [expr {$x - $tx0}]
+        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        odb::dbSBox_create $wire $m5 $x $y0 [expr {$x + $width}] $y1 STRIPE
+        foreach w [[$block findNet $net] getSWires] {
+          if {$w eq $wire} { continue }
+          foreach box [$w getWires] {
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$cx < $tx0 || $cx > $tx1 || $cy < $y0 || $cy > $y1} { continue }
+            if {[$box isVia]} {
+              lassign [$box getViaXY] vx vy
+              set via [$box getBlockVia]
+              if {$via eq "NULL"} { set via [$box getTechVia] }
+              odb::dbSBox_create $wire $via [expr {$vx + $dx}] $vy STRIPE
+            } elseif {[$box getTechLayer] ne $m5} {
+              odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
+                                 [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]
+            }
+          }
+        }
+        lappend boxes($net) [list $x [expr {$x + $width}] $y0 $y1 ""]
+        puts "channel_straps: $net M5 strap at x = [expr {$x / double($dbu)}] um, y = [expr {$y0 / double($dbu)}] to [expr {$y1 / double($dbu)}] um, $side of [$inst getName]"
+        incr added
+      }
+    }
+  }
+  puts "channel_straps: $added straps added"
+}
+if {$level eq "cce_top" && [info exists pdn(channel_reach)]} {
+  channel_straps
+}
 
 save_stage 2_pdn

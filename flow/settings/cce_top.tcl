@@ -86,6 +86,19 @@ set pdn(m7_spacing)           0.128
 set pdn(m7_pitch)             10.8
 set pdn(m7_offset)            2.0
 set pdn(m7_cut_pitch)         0.078
+# One more pair of M7 straps over the centre lines of partitions 2 and 3
+# (616.644 and 862.884 um), which lie 3.8 and 5.0 um from the nearest strap
+# of the grid above; those of partitions 0 and 1 lie 0.3 and 1.4 um from one.
+# The core starts at x = 1.888 um, and a pair's middle is 0.608 um past its
+# first strap: pdn.tcl
+set pdn(centre_m7_offset)     614.148
+set pdn(centre_m7_pitch)      246.24
+set pdn(centre_m7_count)      4
+# A channel edge beside an index bank gets a pair of M5 straps of its own
+# where no strap of either supply reaches the rails within this distance
+# (pdn.tcl, channel_straps); the pair starts this far into the rows.
+set pdn(channel_reach)        2.0
+set pdn(channel_inset)        0.1
 set pdn(macro_halo)           1.08
 
 # -----------------------------------------------------------------------------
