@@ -45,7 +45,7 @@ include eco/eco.mk
 include flow/handoff.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mutants save-gate-proof ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early signoff layout own-checks
+.PHONY: mutants save-gate-proof ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early layout own-checks
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
@@ -175,39 +175,85 @@ equiv-final:
 check-routed:
 	python3 scripts/check_routed.py --level $(LEVEL) --build $(BUILD)
 
-# Every level of both revisions from the sources to its sign-off, the base
-# first, then the project's own checks of what the command does not judge
-signoff:
-	@status=0; \
-	for level in $(LEVELS); do \
-	    $(MAKE) synth LEVEL=$$level && $(MAKE) layout LEVEL=$$level && \
-	    signoff run signoff/$$level.toml -j $(JOBS) || status=1; \
-	done; \
-	if $(MAKE) eco-synth && $(MAKE) eco-partition eco-top; then \
-	    for level in $(LEVELS); do \
-	        signoff run signoff/$$level.toml -D variant=eco -j $(JOBS) || status=1; \
-	    done; \
-	else \
-	    status=1; \
-	fi; \
-	$(MAKE) own-checks || status=1; \
+# Sign-off, one revision a target, since one revision takes most of a
+# session on this machine: the partition's whole run took about 100 minutes
+# (signoff-11), and the top's far longer (runs/README.rst, sections 2.52 to
+# 2.56). Each target builds its revision first and stops at the first build
+# step that fails, before any sign-off run; then the partition's run, then
+# the top's, which needs the partition's passed drc and lvs under
+# build/signoff, then the project's own checks of that revision. A sign-off
+# verdict other than PASS or OPEN makes the target fail at its end, after
+# every run has reported.
+#   make signoff        the base revision: both levels
+#   make signoff-eco    the raw-fallback revision: both levels
+#   make signoff-all    both; the two partition runs side by side
+SIGNOFF_JOBS_cce_partition ?= 4
+SIGNOFF_JOBS_cce_top       ?= 6
+
+# $(1) level, $(2) variant: one whole run, its output kept in a log beside it
+signoff_run = signoff run signoff/$(1).toml -D variant=$(2) -j $(SIGNOFF_JOBS_$(1)) \
+              > $(BUILD)/signoff/$(1)-$(2).log 2>&1; \
+              code=$$?; tail -n 3 $(BUILD)/signoff/$(1)-$(2).log; \
+              [ $$code -eq 0 ] || { echo "make signoff: $(1) ($(2)) did not pass (exit $$code)"; status=1; }
+
+.PHONY: signoff signoff-eco signoff-all signoff-build-base signoff-build-eco own-checks-base own-checks-eco
+
+signoff-build-base:
+	@for step in "synth LEVEL=cce_partition" "layout LEVEL=cce_partition" "synth LEVEL=cce_top" "layout LEVEL=cce_top"; do \
+	    $(MAKE) $$step || { echo "make signoff: the base build failed at 'make $$step'; no sign-off run was started"; exit 1; }; \
+	done
+
+signoff-build-eco: signoff-build-base
+	@for step in eco-synth eco-partition eco-top; do \
+	    $(MAKE) $$step || { echo "make signoff-eco: the ECO build failed at 'make $$step'; no sign-off run was started"; exit 1; }; \
+	done
+
+signoff: signoff-build-base
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(call signoff_run,cce_partition,base); \
+	$(call signoff_run,cce_top,base); \
+	$(MAKE) own-checks-base || status=1; \
+	exit $$status
+
+signoff-eco: signoff-build-eco
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(call signoff_run,cce_partition,eco); \
+	$(call signoff_run,cce_top,eco); \
+	$(MAKE) own-checks-eco || status=1; \
+	exit $$status
+
+signoff-all: signoff-build-eco
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	( status=0; $(call signoff_run,cce_partition,base); exit $$status ) & base=$$!; \
+	( status=0; $(call signoff_run,cce_partition,eco); exit $$status ) & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	$(call signoff_run,cce_top,base); \
+	$(call signoff_run,cce_top,eco); \
+	$(MAKE) own-checks-base || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final layouts, the four-state run,
 # flat timing in both modes at both corners, the routed layouts and the ECO's
 # size targets
-own-checks:
+own-checks: own-checks-base own-checks-eco
+
+own-checks-base:
 	@status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) check-routed LEVEL=$$level || status=1; \
 	    $(MAKE) scan-sim LEVEL=$$level SCAN_STAGE=11_finish SCAN_DIR=$(BUILD)/scanchk/final_$$level || status=1; \
 	done; \
-	$(MAKE) scan-sim-eco || status=1; \
 	$(MAKE) xcheck || status=1; \
 	for mode in func shift; do \
 	    for corner in SS FF; do \
 	        $(MAKE) flat-timing FLAT_VIEWS=final MODE=$$mode CORNER=$$corner || status=1; \
 	    done; \
 	done; \
+	exit $$status
+
+own-checks-eco:
+	@status=0; \
+	$(MAKE) scan-sim-eco || status=1; \
 	$(MAKE) check-eco || status=1; \
 	exit $$status

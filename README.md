@@ -100,9 +100,15 @@ bench, flow, proof and scan shift. `make eco-mutants` runs the mutants of
 the lines that the change adds, and `make save-gate-proof` the proof behind
 the top's mutants 11 and 21; both run in CI. CI stops at once when less
 than 25 GB is free for build/, which the full run fills with about 12 GB.
-`make signoff` rebuilds every
-level of both revisions, runs the whole sign-off of each and then the
-project's own checks (`make own-checks`). `make handoff` builds the hand-off
+Sign-off goes one revision a target, since one revision
+takes most of a session here: `make signoff` builds the base revision,
+stops at the first build step that fails with a message naming it, then
+runs the partition's whole sign-off (-j 4) and the top's (-j 6, which needs
+the partition's passed drc and lvs) and the project's own checks of the base
+(`make own-checks-base`); `make signoff-eco` does the same for the ECO
+revision, and `make signoff-all` both, with the two partition runs side by
+side. Their wall time and memory are not yet measured on this machine: no
+whole run of the top has been made (runs/README.rst, section 2.56). `make handoff` builds the hand-off
 views of both revisions with a manifest, and `make check-handoff-sdc` loads
 each shipped SDC in a plain timing session without the sign-off command
 (doc/integration.rst, section 8).
