@@ -22,10 +22,13 @@ revision_folder = $(if $(filter eco,$(1)),$(BUILD)/eco,$(BUILD))
 # One session per corner, since a session with several corners writes the slow
 # clock-to-output into every view.
 TOP_VIEW_INPUTS := $(call stamp,flow/views.tcl flow/common.tcl flow/settings/cce_top.tcl constraints/cce_top_func.sdc \
-                          scripts/notch_lef.py) $(call hook,abstract)
+                          scripts/notch_lef.py scripts/abstract_ports.py) $(call hook,abstract)
 
 # The notch's edges keep their shapes as drawn over the same width as the
-# box's edges in the abstract's settings.
+# box's edges in the abstract's settings. As in the partition's abstract, each
+# pin then takes its own net's metal in that band into its port
+# (scripts/abstract_ports.py), so that the chip's router reads no end-of-line
+# marker against it.
 NOTCH_BAND := 3
 
 define views_session
@@ -44,8 +47,11 @@ $(call views_session,$(1)/cce_top,SS)
 $(call views_session,$(1)/cce_top,TT)
 $(call views_session,$(1)/cce_top,FF)
 	python3 scripts/notch_lef.py --edge $(1)/cce_top/views/cce_top_closed.lef --drawn $(1)/cce_top/views/cce_top_drawn.lef \
-	    --def $(1)/cce_top/final.def --band $(NOTCH_BAND) --out $(1)/cce_top/views/cce_top.lef \
+	    --def $(1)/cce_top/final.def --band $(NOTCH_BAND) --out $(1)/cce_top/views/cce_top_band.lef \
 	    > $(1)/cce_top/logs/views_notch.log 2>&1 || (cat $(1)/cce_top/logs/views_notch.log; exit 1)
+	python3 scripts/abstract_ports.py $(1)/cce_top/views/cce_top_band.lef $(1)/cce_top/views/cce_top.lef \
+	    --report $(1)/cce_top/logs/views_ports.txt > $(1)/cce_top/logs/views_ports.log 2>&1 \
+	    || (cat $(1)/cce_top/logs/views_ports.log; exit 1)
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call top_views,$(call revision_folder,$(revision)))))
