@@ -38,13 +38,13 @@ if {$level eq "cce_top"} {
                  -pitch $pdn(m7_pitch) -offset $pdn(m7_offset)
   # The sign-off command feeds each partition's current into its M6 supply
   # pins at the partition's centre line, up to 5 um from the nearest strap
-  # above (top18: 2.07% at partition 3). Where that distance is large, one
-  # more pair of straps runs over the centre line. The partitions repeat at
-  # one pitch, so a count and an offset pick them out; the grid over the arm,
-  # where the fabric's outputs route, stays as it was.
-  if {[info exists pdn(centre_m7_offset)]} {
+  # above (top18: 2.07% at partition 3). One more pair of straps runs beside
+  # or over each centre line, at an offset of its own, since the core grid's
+  # straps cross each partition at another place (top19: 1.14% at partition
+  # 1, 1.4 um from a strap, with pairs over partitions 2 and 3 alone).
+  foreach offset [expr {[info exists pdn(centre_m7_offsets)] ? $pdn(centre_m7_offsets) : {}}] {
     add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) \
-                   -pitch $pdn(centre_m7_pitch) -offset $pdn(centre_m7_offset) -number_of_straps $pdn(centre_m7_count)
+                   -pitch $pdn(m7_pitch) -offset $offset -number_of_straps 1
   }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn(m7_cut_pitch)
 }
@@ -187,6 +187,91 @@ proc channel_straps {} {
 }
 if {$level eq "cce_top" && [info exists pdn(channel_reach)]} {
   channel_straps
+}
+
+# -----------------------------------------------------------------------------
+# Centre straps over the partitions alone
+# -----------------------------------------------------------------------------
+# A core strap runs the core's full height, and over partitions 0 and 1 that
+# is up through the arm, where the fabric's outputs route. The centre pairs
+# end at pdn(centre_m7_top) instead, as the straps east of the notch do: the
+# strap, its pin shape and its vias above that height are taken off.
+proc clip_centre_straps {} {
+  global pdn
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set top [expr {round($pdn(centre_m7_top) * $dbu)}]
+  set width [expr {round($pdn(m7_width) * $dbu)}]
+  set gap [expr {round($pdn(m7_spacing) * $dbu)}]
+  # The grid builder's offsets count from a point of its own (x = 1.888 um
+  # here, not the core's edge at 2.160 um): the first core strap stands
+  # pdn(m7_offset) past it. Each pair's span gets a tolerance of 0.1 um.
+  set first {}
+  foreach net {VSS VDD} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7} { lappend first [$box xMin] }
+      }
+    }
+  }
+  set core [expr {[tcl::mathfunc::min {*}$first] - round($pdn(m7_offset) * $dbu)}]
+  set slack [expr {round(0.1 * $dbu)}]
+  set spans {}
+  foreach offset $pdn(centre_m7_offsets) {
+    set x0 [expr {$core + round($offset * $dbu)}]
+    lappend spans [list [expr {$x0 - $slack}] [expr {$x0 + 2 * $width + $gap + $slack}]]
+  }
+  set clipped 0
+  foreach net {VSS VDD} {
+    set n [$block findNet $net]
+    foreach wire [$n getSWires] {
+      foreach box [$wire getWires] {
+        set bx0 [$box xMin]; set bx1 [$box xMax]
+        set inside 0
+        foreach span $spans { if {$bx0 >= [lindex $span 0] && $bx1 <= [lindex $span 1]} { set inside 1 } }
+        if {!$inside} { continue }
+        if {[$box isVia]} {
+          if {[$box yMin] >= $top} { odb::dbSBox_destroy $box }
+        } elseif {[$box getTechLayer] eq $m7 && [$box yMax] > $top} {
+          set y0 [$box yMin]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $wire $m7 $bx0 $y0 $bx1 $top STRIPE
+          incr clipped
+        }
+      }
+    }
+    # A supply pin holds the boxes of many straps: it is written again with
+    # the pairs' boxes clipped and every other box as it was.
+    foreach term [$n getBTerms] {
+      foreach pin [$term getBPins] {
+        set boxes {}
+        set changed 0
+        foreach box [$pin getBoxes] {
+          set layer [$box getTechLayer]
+          set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lassign $coords bx0 by0 bx1 by1
+          set inside 0
+          foreach span $spans { if {$bx0 >= [lindex $span 0] && $bx1 <= [lindex $span 1]} { set inside 1 } }
+          if {$inside && $layer eq $m7 && $by1 > $top} {
+            set coords [list $bx0 $by0 $bx1 $top]
+            set changed 1
+          }
+          lappend boxes [list $layer $coords]
+        }
+        if {!$changed} { continue }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set new [odb::dbBPin_create $term]
+        foreach entry $boxes { odb::dbBox_create $new [lindex $entry 0] {*}[lindex $entry 1] }
+        $new setPlacementStatus $status
+      }
+    }
+  }
+  puts "clip_centre_straps: offsets counted from x = [expr {$core / double($dbu)}] um; $clipped M7 straps end at [expr {$top / double($dbu)}] um"
+}
+if {$level eq "cce_top" && [info exists pdn(centre_m7_top)]} {
+  clip_centre_straps
 }
 
 save_stage 2_pdn

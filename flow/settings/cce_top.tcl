@@ -86,14 +86,17 @@ set pdn(m7_spacing)           0.128
 set pdn(m7_pitch)             10.8
 set pdn(m7_offset)            2.0
 set pdn(m7_cut_pitch)         0.078
-# One more pair of M7 straps over the centre lines of partitions 2 and 3
-# (616.644 and 862.884 um), which lie 3.8 and 5.0 um from the nearest strap
-# of the grid above; those of partitions 0 and 1 lie 0.3 and 1.4 um from one.
-# The core starts at x = 1.888 um, and a pair's middle is 0.608 um past its
-# first strap: pdn.tcl
-set pdn(centre_m7_offset)     614.148
-set pdn(centre_m7_pitch)      246.24
-set pdn(centre_m7_count)      4
+# One more pair of M7 straps at each partition's centre line (124.164,
+# 370.404, 616.644 and 862.884 um; pdn.tcl). The core starts at x = 1.888 um
+# (the grid builder counts offsets from 1.888 um) and each pair starts with VSS. Over partitions 2 and 3 the pair's middle
+# sits on the line. Over partitions 0 and 1 the line lies 0.26 and 0.68 um
+# beside a core strap, so the pair stands 0.4 um past that strap's edge (at
+# one spacing, 0.128 um, the grid builder dropped the strap beside it): VSS
+# from 124.304 um, and VDD from 370.144 um, over the line. Those two pairs
+# end at the top of the partitions' channel, as the straps east of the notch
+# do, and stay out of the arm.
+set pdn(centre_m7_offsets)    {122.416 367.584 614.148 860.388}
+set pdn(centre_m7_top)        256.428
 # A channel edge beside an index bank gets a pair of M5 straps of its own
 # where no strap of either supply reaches the rails within this distance
 # (pdn.tcl, channel_straps); the pair starts this far into the rows.
