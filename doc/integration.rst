@@ -18,11 +18,12 @@ AXI4-Lite, clock, reset and test ports. The function of the ports and
 registers is specified in doc/interface.rst and the design in
 doc/specification.rst.
 
-Every figure below names the run that made it (runs/README.rst). The layout
-figures are those of the partition of run route-10 and the top of run
-route-11a, which are the layouts behind the hand-off views. The partition is
-signed off (SIGNOFF PASS, run signoff-10, on the same GDS as the view). The
-top is not signed off, and its open misses stand in signoff/pending.
+Every figure below names the run that made it (runs/README.rst). The
+layouts behind the hand-off views are the partition of run route-12 and the
+top of run route-20; figures of older layouts name their runs. The
+partition is signed off (SIGNOFF PASS, run signoff-11, on the same GDS as
+the view). The top is not signed off, and its open misses stand in
+signoff/pending.
 
 2 Outline
 =========
@@ -238,15 +239,14 @@ and hold at FF, with 5% derates and the constraints' uncertainty.
 ===============  ==============  ==============  ==============================
 Level            Setup (ps)      Hold (ps)       Run
 ===============  ==============  ==============  ==============================
-cce_partition    +8.7            +7.3            signoff-10, sign-off
-cce_top          -21.8           +5.6            route-11a, flow extraction
-both, flat       -43.7           +6.8            route-11a with route-10
+cce_partition    +2.3            +8.1            signoff-11, sign-off
+cce_top          +4.8            +10.8           route-20, flow extraction
+both, flat       +4.5            +4.9            route-20 with route-12
 ===============  ==============  ==============  ==============================
 
-The top misses on the restore data outputs in its own timing and on the
-save inputs in flat timing (runs/README.rst, section 2.28). Its sign-off
-timing is not available, since no sign-off run of route-11a reached its
-timing checks (section 2.31).
+The top's sign-off timing on route-20 is in runs/README.rst, section 2.58;
+on route-19 the sign-off command's slack check passed at every corner and
+mode (run top19).
 
 6 Power
 =======
@@ -285,18 +285,24 @@ add: 2.0% inside a partition and 1.0% at the top, with 7 mW for each
 =============  ======  ======  ================  ================================
 Level          Rail    Limit   Drop              Run
 =============  ======  ======  ================  ================================
-cce_partition  VDD     2.0%    0.97% (6.78 mV)   signoff-10
-cce_partition  VSS     2.0%    0.92% (6.41 mV)   signoff-10
-cce_top        VDD     1.0%    2.07% (14.5 mV)   top18 (route-18), open
-cce_top        VSS     1.0%    2.09% (14.6 mV)   top18 (route-18), open
+cce_partition  VDD     2.0%    1.16% (8.14 mV)   signoff-11 (eco: signoff-eco-3,
+                                                 1.16%)
+cce_partition  VSS     2.0%    1.25% (8.75 mV)   signoff-11 (eco: 1.25%)
+cce_top        VDD     1.0%    1.14% (7.97 mV)   top19 (route-19), open there
+cce_top        VSS     1.0%    0.93% (6.54 mV)   top19 (route-19)
 =============  ======  ======  ================  ================================
 
 The partition's drop is taken against its own M6 pin shapes as ideal
-sources. The top's figure is the drop at partition 3's centre line, where
+sources. The top's figure is the drop at a partition's centre line, where
 the sign-off command takes each partition's current into the M6 stripes of
-its abstract, 5.0 um from the nearest M7 strap; the top's own cells drop at
-most 1.16% (runs/README.rst, section 2.51). It is an open item. The top's own drop, from its M7 pins to those M6 pins, adds to it,
-and so does the drop of the chip's grid down to the top's M7 pins.
+its abstract, against the top's M7 pin shapes as ideal sources; it adds to
+the partition's own. On route-19 (run top19) the worst lay at partition 1's
+line, 1.4 um from the nearest VDD strap, and the top's own cells dropped at
+most 0.70% of VDD and 0.66% of VSS; route-20 adds a pair of M7 straps at
+every partition's centre line (runs/README.rst, sections 2.56 to 2.58). The
+sum per rail at the worst partition on route-19 is 1.16% + 1.14% = 2.30% of
+VDD and 1.25% + 0.93% = 2.18% of VSS, within the 3% per rail. The chip's
+grid down to the top's M7 pins adds to these.
 
 7 Metal layers
 ==============
@@ -329,7 +335,8 @@ listed below.
 File                                         Content                                           Stage
 ===========================================  ================================================  ====================
 ``LEVEL.gds``                                merged layout, the top with its partitions        GDS merge
-``LEVEL.lef``                                abstract with pins and obstructions               abstract, views_notch
+``LEVEL.lef``                                abstract with pins and obstructions; each pin     abstract_ports,
+                                             holds its own net's metal in the edge band        views_ports
 ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing model of each corner, one session a        abstract, views
                                              corner, from constraints without driving cells
 ``LEVEL.v``                                  final netlist, without fill and taps              finish
@@ -341,7 +348,11 @@ File                                         Content                            
 The partition's LEF and Liberty are the abstract that the top's own flow
 reads (flow/abstract.tcl). The top's are written by flow/views.tcl, which
 serves either level, and the top's LEF then has its notch opened (section
-8.5). The manifest (build/handoff/manifest, JSON) names the commit that
+8.5). In both LEFs the metal that each pin's net has within the 3 um band
+along the edges stands in the pin's port, and not as obstruction
+(scripts/abstract_ports.py): a chip router that ends a wire on the pin then
+ends it against the pin's own metal, as in the merged layout, and reads no
+end-of-line marker there (runs/README.rst, section 2.54). The manifest (build/handoff/manifest, JSON) names the commit that
 built the hand-off and whether the tree was clean, and for each file its
 source in the build folder, the stage and log that wrote it, its size and
 its SHA-256. For each SDC it also names the committed constraints that it

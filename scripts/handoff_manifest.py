@@ -139,8 +139,9 @@ def default_stage(level, kind, corner):
         return "gds"
     if kind in ("netlist", "spef"):
         return "finish"
-    if level == "cce_top" and kind == "lef":
-        return "views_notch"
+    if kind == "lef":
+        # The LEF's last writer gives each pin its own metal (scripts/abstract_ports.py)
+        return "views_ports" if level == "cce_top" else "abstract_ports"
     if kind == "sdc":
         return f"handoff_sdc_{corner}"
     session = "views" if level == "cce_top" else "abstract"

@@ -19,29 +19,30 @@ Two revisions ship: the base, and the raw-fallback change (`FALLBACK` field
 N, specification section 11 as patched by eco/), made as a functional ECO on
 the base's routed partition. The figures below come from the layouts of
 main's flow: the partition of commit 4501dbf (route-12), which main
-rebuilds unchanged, the top of commit 51b7180 (route-18) on route-12's
+rebuilds unchanged, the top of commit 41a1b16 (route-20) on route-12's
 views, and the ECO stage of commit ec5806d (eco-2); each names its run in
 runs/README.rst. Both clock trees start with a planned trunk of SLVT buffers
 (specification, section 7.1), which took the partition's mean clock latency
 at SS from 414.2 to 295.8 ps. Routed timing is the flow's own extraction
 unless a sign-off run is named. Each layout is made at a pinned thread count
-(tools/README.rst), and a clean build repeats route-12 and the top byte for
-byte.
+(tools/README.rst), and a clean build repeats route-12 byte for byte.
 
 - Base partition: **signed off** (SIGNOFF PASS, run signoff-11, on the new
   clock tree).
 - ECO partition: **signed off** (SIGNOFF PASS, run signoff-eco-3, on eco-2).
-- Top, both revisions: **not signed off**. The top meets in the flow (+3.7 ps
-  setup, +9.1 ps hold) and in flat timing (+2.2 ps setup, +9.1 ps hold,
-  route-18). Of the sign-off command's checks, 20 passed on route-15 (top15);
-  on route-18 (top18) slack passes (+3.1 ps setup, +6.3 ps hold) and IR drop fails (2.07% at the partitions' centre lines, where the sign-off command takes their current). The routing check reads thousands of end-of-line markers where
-  the top's wires end on the partitions' pins, which the flow's router does
-  not count. The top's DRC ran out of memory at -j 6 and -j 10 before. Tried
-  again alone at -j 2 (top18-drc), it held about 12 GB but checked only 40
-  of 931 windows in 13 minutes, so it was stopped; no whole top run has been
-  made.
-- Release 1.0 has **not** been made: `make signoff` and `make handoff` have
-  not yet run from a clean checkout of a release commit.
+- Top, both revisions: **not signed off**; no whole sign-off run of the top
+  has been made. The top meets in the flow (+4.8 ps setup, +10.8 ps hold)
+  and in flat timing (+4.5 ps setup, +4.9 ps hold, route-20). On route-19,
+  19 of the sign-off command's checks passed before the run was ended
+  (top19); the partition abstract's pins now carry their own net's metal,
+  which cured the routing check's end-of-line markers at the partitions'
+  pins (runs/README.rst, section 2.54), and new M7 straps over the
+  partitions' centre lines and M5 straps at the index channels' edges took
+  the top's IR drop from 2.07% to 1.14% (route-19). The results of top20
+  and top20-decks on route-20 are in runs/README.rst, section 2.58.
+- Release 1.0 has **not** been made: `make signoff`, `make signoff-eco` and
+  `make handoff` have not yet run from a clean checkout of a release
+  commit.
 
 ## Targets and results
 
