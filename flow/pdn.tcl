@@ -232,7 +232,12 @@ proc clip_centre_straps {} {
         foreach span $spans { if {$bx0 >= [lindex $span 0] && $bx1 <= [lindex $span 1]} { set inside 1 } }
         if {!$inside} { continue }
         if {[$box isVia]} {
-          if {[$box yMin] >= $top} { odb::dbSBox_destroy $box }
+          # Only the pair's own vias from M6; the spans also hold M5 straps
+          # whose via stacks down to the rows stay (route-20 lost those of
+          # one VSS strap in the arm, PSM-0069)
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} { set via [$box getTechVia] }
+          if {[$via getTopLayer] eq $m7 && [$box yMin] >= $top} { odb::dbSBox_destroy $box }
         } elseif {[$box getTechLayer] eq $m7 && [$box yMax] > $top} {
           set y0 [$box yMin]
           odb::dbSBox_destroy $box
