@@ -20,7 +20,7 @@ doc/specification.rst.
 
 Every figure below names the run that made it (runs/README.rst). The
 layouts behind the hand-off views are the partition of run route-12 and the
-top of run route-20; figures of older layouts name their runs. The
+top of run route-21; figures of older layouts name their runs. The
 partition is signed off (SIGNOFF PASS, run signoff-11, on the same GDS as
 the view). The top is not signed off, and its open misses stand in
 signoff/pending.
@@ -240,13 +240,16 @@ and hold at FF, with 5% derates and the constraints' uncertainty.
 Level            Setup (ps)      Hold (ps)       Run
 ===============  ==============  ==============  ==============================
 cce_partition    +2.3            +8.1            signoff-11, sign-off
-cce_top          +4.8            +10.8           route-20, flow extraction
-both, flat       +4.5            +4.9            route-20 with route-12
+cce_top          +4.5            +7.0            route-21, flow extraction
+both, flat       -2.1            +10.3           route-21 with route-12, listed
 ===============  ==============  ==============  ==============================
 
-The top's sign-off timing on route-20 is in runs/README.rst, section 2.58;
-on route-19 the sign-off command's slack check passed at every corner and
-mode (run top19).
+Flat timing misses by 2.1 ps at the output ``net_restore_data[595]`` in
+mode ``func`` at SS, a listed miss (``flat_timing_setup``); route-19 and
+route-20, which differ from route-21 in the grid alone, met by 3.1 and
+4.5 ps. The sign-off command's slack check passed at every corner and mode
+on route-19 and route-20 (runs top19 and top20); it has not been run on
+route-21.
 
 6 Power
 =======
@@ -288,21 +291,19 @@ Level          Rail    Limit   Drop              Run
 cce_partition  VDD     2.0%    1.16% (8.14 mV)   signoff-11 (eco: signoff-eco-3,
                                                  1.16%)
 cce_partition  VSS     2.0%    1.25% (8.75 mV)   signoff-11 (eco: 1.25%)
-cce_top        VDD     1.0%    1.14% (7.97 mV)   top19 (route-19), open there
-cce_top        VSS     1.0%    0.93% (6.54 mV)   top19 (route-19)
+cce_top        VDD     1.0%    0.70% (4.88 mV)   top21-ir (route-21)
+cce_top        VSS     1.0%    0.66% (4.61 mV)   top21-ir (route-21)
 =============  ======  ======  ================  ================================
 
 The partition's drop is taken against its own M6 pin shapes as ideal
-sources. The top's figure is the drop at a partition's centre line, where
-the sign-off command takes each partition's current into the M6 stripes of
-its abstract, against the top's M7 pin shapes as ideal sources; it adds to
-the partition's own. On route-19 (run top19) the worst lay at partition 1's
-line, 1.4 um from the nearest VDD strap, and the top's own cells dropped at
-most 0.70% of VDD and 0.66% of VSS; route-20 adds a pair of M7 straps at
-every partition's centre line (runs/README.rst, sections 2.56 to 2.58). The
-sum per rail at the worst partition on route-19 is 1.16% + 1.14% = 2.30% of
-VDD and 1.25% + 0.93% = 2.18% of VSS, within the 3% per rail. The chip's
-grid down to the top's M7 pins adds to these.
+sources. The top's is taken against its M7 pin shapes as ideal sources,
+with each partition's current fed into the M6 stripes of its abstract at
+the partition's centre line. On route-21 a pair of M7 straps runs at every
+partition's centre line, where the drop reads 0.0 mV, and the worst drop of
+the top lies among its own cells, at index bank 0 (run top21-ir). The sum
+per rail, the partition's worst and the top's worst taken together, is at
+most 1.16% + 0.70% = 1.86% of VDD and 1.25% + 0.66% = 1.91% of VSS, within
+the 3% per rail. The chip's grid down to the top's M7 pins adds to these.
 
 7 Metal layers
 ==============

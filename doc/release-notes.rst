@@ -27,7 +27,7 @@ team's approval of the register map (doc/integration.rst, section 9).
 Revision    Content
 ==========  ===================================================================
 base        the frozen RTL, the base partition (route-12) and the top
-            (route-19) laid out on it
+            (route-21) laid out on it
 eco         the raw-fallback change (``FALLBACK`` field N at offset 0x28 of
             each partition's register bank), made as a functional ECO on the
             base's routed partition (eco-2); the top keeps the base's layout
@@ -67,7 +67,13 @@ at the time of writing:
 - ``cce_partition_route_overflow``: 1 gcell edge of 1 track over capacity
   before detailed routing on route-12; the detailed router leaves 0
   violations.
+- ``cce_top_route_overflow``: 1 track on each of 2 gcell edges over
+  capacity before detailed routing on route-21, in the channel above
+  partition 2; the detailed router leaves 0 violations.
+- ``flat_timing_setup``: -2.1 ps in mode ``func`` at SS at the output
+  ``net_restore_data[595]`` in flat timing of route-21; the top's flow reads
+  +4.5 ps.
+- ``cce_top:routing``: the routing check's first pass read 111 markers of
+  one net each in the top's own wiring on route-20, not yet judged at the
+  check's other tile sizes.
 - ``cce_top_signoff_run``: the top's whole sign-off run has not been made.
-
-The sign-off rows of the top (``cce_top:*``) are those that runs/README.rst
-section 2.56 reports for the latest top layout.
