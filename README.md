@@ -19,7 +19,7 @@ Two revisions ship: the base, and the raw-fallback change (`FALLBACK` field
 N, specification section 11 as patched by eco/), made as a functional ECO on
 the base's routed partition. The figures below come from the layouts of
 main's flow: the partition of commit 4501dbf (route-12), which main
-rebuilds unchanged, the top of route-21 (this stop's last commit) on route-12's
+rebuilds unchanged, the top of commit 9bd655f (route-21) on route-12's
 views, and the ECO stage of commit ec5806d (eco-2); each names its run in
 runs/README.rst. Both clock trees start with a planned trunk of SLVT buffers
 (specification, section 7.1), which took the partition's mean clock latency
