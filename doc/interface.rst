@@ -176,11 +176,13 @@ Offset   Name                  Access  Reset        Fields
 ``clear_status`` clears all four, a ``save_start`` that is taken clears
 ``save_done`` and ``overflow``, and a ``restore_start`` that is taken clears
 ``restore_done``. ``SAVE_UNITS`` and ``SAVE_GROUPS`` are written when a save
-completes. Unused bits read zero. A completion, an overflow or a refused
-start in the same cycle as ``clear_status`` stays set. The base addresses,
-``RESTORE_UNITS`` and ``RESTORE_GROUPS`` are copied when a start is taken,
-so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
-exceed 131,072, and a larger value is not checked.
+completes. Unused bits read zero. A write to a read-only register or to
+unused bits changes nothing and ends with OKAY. A completion, an overflow or
+a refused start in the same cycle as ``clear_status`` stays set. The base
+addresses, ``RESTORE_UNITS`` and ``RESTORE_GROUPS`` are copied when a start
+is taken, so writes to them during a run do not affect it.
+``RESTORE_UNITS`` must not exceed 131,072, and a larger value is not
+checked.
 
 5 Ordering and outcomes
 =======================
@@ -193,23 +195,34 @@ Case                                                     Outcome
 =======================================================  =============================================
 AXI4-Lite write and read presented in the same cycle     the write is served first; a read of the same
                                                          register returns the new value
-AXI4-Lite write of a register, then a read of it         the read returns the written value
+AXI4-Lite write of a register, then a read of it         the read returns the written value. A read
+                                                         of an index record returns the bank's
+                                                         contents, so a low word written alone is
+                                                         seen only once its high word has been written
 AXI4-Lite access to the index while the partition is     served in a free bank cycle; its order
 busy                                                     against the partition's own accesses to the
                                                          same record is free, so firmware accesses
                                                          the index only of an idle partition
 low word of a record written twice before its high word  the second value is held; the first is lost
 high word written with no low word since the last        the record takes the holding register's
-record write                                             current value as its low word
+record write                                             current value as its low word. The holding
+                                                         register is not reset
 ``save_start`` or ``restore_start`` while busy           ignored, ``start_error`` set
 ``net_save_valid`` while no save is armed                not accepted (``net_save_ready`` low)
 a save's next stream offered right after ``last``        not accepted until the next ``save_start``
 credit pulses while ``mf_link_up`` is low                lost; the hub must not send them
-AXI4-Lite access while ``rst_n`` is low, or pending      SLVERR, nothing changed; an index write
-when it asserts                                          caught in its last 2 to 4 cycles may already
-                                                         be in the bank
-AXI4-Lite access to the core domain in the first 4       SLVERR, because the core domain's reset is
-``axi_clk`` cycles after ``rst_n`` rises                 still seen through the synchronizer
+AXI4-Lite access while ``rst_n`` is low, or pending      SLVERR and nothing changed, with two
+when it asserts                                          exceptions. An answer that the slave
+                                                         presents within 2 ``axi_clk`` cycles of the
+                                                         assertion may still be OKAY. An index write
+                                                         whose address and data were taken at least
+                                                         one ``axi_clk`` cycle before ``rst_n`` falls
+                                                         may already be in the bank, and one taken
+                                                         later changes nothing
+AXI4-Lite access to the core domain that the slave       SLVERR, because the core domain's reset is
+takes up (its handshake, or the answer of the access     still seen through the synchronizer. From
+before it, whichever is later) at one of the first 3     the 4th edge the access is served
+rising edges of ``axi_clk`` with ``rst_n`` high
 index write with a ``s_axi_wstrb`` other than 0xF        SLVERR, nothing changed
 AXI4-Lite access in the first cycle after ``axi_rst_n``  served normally, with no answer of an
 ends                                                     earlier access
@@ -217,4 +230,7 @@ ends                                                     earlier access
 
 The AXI4-Lite slave serves one access at a time. It takes a write when both
 address and data are present (they may arrive in either order) and a read
-when no write is waiting.
+when no write is waiting. The slave answers an access that finds it free
+within 7 ``axi_clk`` cycles of taking it. Its ``s_axi_bvalid`` or
+``s_axi_rvalid`` is then high at the 7th rising edge of ``axi_clk`` after
+the one that took the access, or earlier.

@@ -112,7 +112,8 @@ is cut into rows of 1024 bits (256 units). Unit u of a row occupies bits
 4u+3 to 4u. Each row is written to memory as two 64-byte lines, the line with
 units 0 to 127 first. The last row of a stream is padded with zero units, so
 the stream occupies ``2 x ceil(units / 256)`` lines from its base line
-address. The packed stream carries no mode or size.
+address. Line addresses count modulo 2^34. The packed stream carries no mode
+or size.
 
 2.5 Index record
 ----------------
@@ -157,9 +158,12 @@ record for each stored group through ``idx_wr_*``. The ``last`` beat flushes
 the partial final row, padded with zero units.
 
 The save is complete when every row has left on ``mf_wr_*`` and every write
-credit has returned (section 3.4). The partition then clears
-``STATUS.save_busy``, sets ``STATUS.save_done`` and holds the stream length in
-``SAVE_UNITS`` and ``SAVE_GROUPS``.
+credit has returned, so that the partition again holds all 16 (section 3.4).
+The partition then clears ``STATUS.save_busy``, sets ``STATUS.save_done`` and
+holds the stream length in ``SAVE_UNITS`` and ``SAVE_GROUPS``. These three
+registers take their new values at the 2nd rising edge of ``clk`` after the
+one that samples the last write credit at the top's pins, and at the 4th for
+partitions 0 and 1, whose credits pass the two stages of the fabric pipe.
 
 3.2 Restore
 -----------
@@ -172,13 +176,19 @@ Firmware writes the base line address (``RESTORE_BASE_LO``,
 records of groups 0 to ``RESTORE_GROUPS - 1`` through ``idx_rd_*``, and
 presents one group per beat on ``net_restore_*``, with ``net_restore_last`` on
 the final group. ``net_restore_ready`` may be low in any cycle.
+``RESTORE_UNITS`` may cover rows past the last restored group. Their lines
+are requested and dropped.
 
 The partition issues the read of group 0's index record only once its
 prefetch window holds the first three rows of the stream, or all of its rows
 when it has fewer. Later records are read ahead through a queue. The restore
 is complete when the last beat has been accepted and every requested line has
 arrived. The partition then clears ``STATUS.restore_busy`` and sets
-``STATUS.restore_done``.
+``STATUS.restore_done``. ``STATUS`` takes its new value at the 1st rising edge
+of ``clk`` after the one that takes the last beat at the top's pins. When the
+last requested line comes after the last beat, ``STATUS`` changes instead at
+the 2nd edge after the one that samples that line at the top's pins, and at
+the 4th for partitions 0 and 1.
 
 The decoder takes each sector's mode and size from the record, and its
 reference from the previously decoded sector of the same position. The data
@@ -206,10 +216,11 @@ rise.
 A write credit allows one line on ``mf_wr_*``. The hub returns it only once a
 later read of that line sees the written data, so a save whose credits are
 all back is in memory. A read-request credit allows one request on
-``mf_rd_req_*``. Responses return in request order, one line each, and the
-partition requests only what its buffer can hold, so a response is always
-accepted. The hub is in the core reset domain, and no response to a request
-made before a reset arrives after it.
+``mf_rd_req_*``. The hub may return a read-request credit at any time after
+its request, before or after the response. Responses return in request
+order, one line each, and the partition requests only what its buffer can
+hold, so a response is always accepted. The hub is in the core reset domain,
+and no response to a request made before a reset arrives after it.
 
 4 Partition pipeline
 ====================
@@ -453,9 +464,9 @@ place.
 Both assert asynchronously at their pins. Each reset passes through one
 ``cce_reset_sync`` in every clock domain that uses it: two flip-flops that
 clear asynchronously and release synchronously, followed by two plain
-flip-flops, so that assertion also reaches the logic synchronously. Every
-functional flip-flop has a synchronous reset, and port gating and the bridge
-use only synchronized resets.
+flip-flops, so that assertion also reaches the logic synchronously. Control
+flip-flops have a synchronous reset, and data registers have none. Port
+gating and the bridge use only synchronized resets.
 
 The partitions receive the synchronized core reset on their ``rst_n`` pins,
 through one register of their own at the top, which placement puts on the
@@ -467,14 +478,17 @@ The reaction to each reset alone is given below.
 =====================  ===========================================================
 Event                  Effect
 =====================  ===========================================================
-``rst_n`` low          every ``clk`` register of the top and the partitions is
-                       reset, ``net_save_ready``, ``net_restore_valid``,
-                       ``mf_wr_valid``, ``mf_rd_req_valid`` and ``mf_link_up``
-                       fall, and credits are lost. An AXI4-Lite access to a
-                       partition, the top registers or the index ends with SLVERR
-                       and changes nothing, while the reset lasts and when it was
-                       already passed to the core domain. The AXI4-Lite port stays
-                       up.
+``rst_n`` low          the control registers of the top and the partitions are
+                       reset, and data registers, the index holding register
+                       among them, keep their values. ``net_save_ready``,
+                       ``net_restore_valid``, ``mf_wr_valid``,
+                       ``mf_rd_req_valid`` and ``mf_link_up`` fall, and credits
+                       are lost. An AXI4-Lite access to a partition, the top
+                       registers or the index ends with SLVERR, while the reset
+                       lasts and when it was already passed to the core domain.
+                       The cycles around the assertion and the release are
+                       given in doc/interface.rst, section 5. The AXI4-Lite
+                       port stays up.
 ``axi_rst_n`` low      the AXI4-Lite slave is reset, ``s_axi_awready``,
                        ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
                        ``s_axi_rvalid`` fall, and the core half of the bridge is
@@ -608,6 +622,13 @@ The top bench prints ``FIGURE save_sectors_per_cycle`` and ``FIGURE
 restore_sectors_per_cycle``, each the lowest over the four partitions, counted
 over a window in which the source offers a beat in every cycle (save) or the
 sink is ready in every cycle (restore).
+
+The two rates are measured with a fast hub in the bench. Counted between the
+``clk`` edges that sample them at the top's pins, a write credit follows its
+line by 1 cycle, a read response follows its request by 3 cycles, and a
+read-request credit follows the response by 1 cycle. A longer read latency
+can lower the restore rate, because a hub that returns each request credit
+only after its response allows at most 16 lines in flight.
 
 It prints ``FIGURE restore_latency_cycles``, the largest over the four
 partitions. The bench cannot see the index read, so it counts from the cycle

@@ -11,9 +11,9 @@
  0x2C     ``CREDITS``           RO      0            4:0 write credits in hand,
                                                      12:8 read-request credits in hand
  =======  ====================  ======  ===========  ==============================================
-@@ -182,6 +182,13 @@
- so writes to them during a run do not affect it. ``RESTORE_UNITS`` must not
- exceed 131,072, and a larger value is not checked.
+@@ -184,6 +184,13 @@
+ ``RESTORE_UNITS`` must not exceed 131,072, and a larger value is not
+ checked.
  
 +``FALLBACK`` holds N in bits 2:0, and bits 31:3 read zero and ignore writes.
 +A sector stored RAW by the fallback has mode 0 and size 64 in its index
@@ -25,9 +25,9 @@
  5 Ordering and outcomes
  =======================
  
-@@ -202,6 +209,10 @@
- high word written with no low word since the last        the record takes the holding register's
- record write                                             current value as its low word
+@@ -208,6 +215,10 @@
+ record write                                             current value as its low word. The holding
+                                                          register is not reset
  ``save_start`` or ``restore_start`` while busy           ignored, ``start_error`` set
 +``FALLBACK`` written while a save is busy                each sector is coded wholly under one N, the
 +                                                         new N from the half group that passes from C3
@@ -57,7 +57,7 @@
  
  Examples of sector sizes are given below.
  
-@@ -257,7 +259,8 @@
+@@ -268,7 +270,8 @@
  C3     minimum of the sizes and mode choice, registered in the lane
         (``best_size_q``, ``best_mode_q``)
  C4     ``mode_q`` in the lane, and the size and mode copies at the centre
@@ -67,7 +67,7 @@
  P1     running offset ``offset <= offset + size0 + size1 + size2 + size3``,
         lane start offsets, index record; payload items joined in the lane
  P2     payload shifted by bits 2 to 0 of its start offset
-@@ -270,9 +273,9 @@
+@@ -281,9 +284,9 @@
  valid in cycle t+6.
  
  The minimum is registered in C3 ahead of the size registers, outside the
@@ -80,7 +80,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -593,10 +596,104 @@
+@@ -855,10 +858,104 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  
