@@ -32,8 +32,8 @@ signoff/pending.
 -------
 
 The top is a rectangle without its northeast corner, which is left to the
-memory-fabric hub. The die outline of route-11a is given below, in um, from
-the origin anticlockwise.
+memory-fabric hub. The die outline, the same on route-11a and route-21, is
+given below, in um, from the origin anticlockwise.
 
 ======  ===========  ===========  ==================================
 Vertex  x (um)       y (um)       Corner
@@ -76,8 +76,9 @@ centre.
 3.1 Top pin sides
 -----------------
 
-The pins of route-11a lie on the edges listed below. Partition k owns bits
-Wk to W(k+1)-1 of each bus of width 4W (doc/interface.rst, section 1).
+The pins, placed alike on route-11a and route-21, lie on the edges listed
+below. Partition k owns bits Wk to W(k+1)-1 of each bus of width 4W
+(doc/interface.rst, section 1).
 
 ===========================================  ===========  ==================================  ======
 Ports                                        Edge         Span                                Layers
@@ -159,11 +160,15 @@ Clock        ``func``     ``shift``    Relation
                                        and equal to ``clk`` in shift
 ===========  ===========  ===========  ==================================
 
-The top's tree reaches its registers 210 to 587 ps after the ``clk`` pin at
-SS (route-11a), and ``axi_clk`` is delayed at its root to match. The timing
-views carry this insertion delay in their arcs (729 ps from ``clk`` to
-``net_restore_data[5]`` at SS in the view of route-11a), so the chip times
-the engine from its clock pins.
+On route-21 at SS the top's tree reaches its own ``clk`` registers 459.3 ps
+after the ``clk`` pin on average, with 36.5 ps of skew, and the partitions'
+registers at 427.7 to 471.3 ps. ``axi_clk`` is delayed at its root to match,
+and its registers are reached at 460.2 ps. At FF the ``clk`` registers are
+reached at 305.6 ps on average and the ``axi_clk`` registers at 285.0 ps.
+The figures come from the clock report of the final layout, with extracted
+parasitics and derates off (runs/README.rst, section 2.58). The timing views
+carry this insertion delay in their arcs, so the chip times the engine from
+its clock pins.
 
 4.2 Resets
 ----------
@@ -449,8 +454,9 @@ The views have these limits, which integration must allow for:
   over those pins, so the hand-off opens the notch from it and from a copy
   with every shape as drawn (scripts/notch_lef.py). ``make check-notch``
   routes six chip nets from ports beyond the notch to pins on both notch
-  edges. On the view of route-11a they route with no violation on the
-  opened LEF, and global routing fails on the closed one.
+  edges. Its recorded run used the view of route-11a, on which they route
+  with no violation on the opened LEF, while global routing fails on the
+  closed one.
 * The budgets of the shipped SDC name a register of the shipped netlist as
   their reference, so the file serves that netlist alone. A netlist with
   other register names needs the constraints resolved again.
@@ -461,7 +467,7 @@ The views have these limits, which integration must allow for:
   arrival of the shipped reference at each corner.
 * The timing of every path through an SRAM rests on the typical-only
   ``fakeram`` views with a 10% derate, and is an estimate.
-* The top's views are written from route-11a, which is not signed off
+* The top's views are written from route-21, which is not signed off
   (section 5.3).
 
 9 Revisions
