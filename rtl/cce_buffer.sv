@@ -39,7 +39,8 @@ module cce_buffer
   // Restore rows to the unpacker
   output logic                  fill_row_valid,
   output logic [GROUP_BITS-1:0] fill_row_data,
-  input  logic                  fill_row_ready
+  input  logic                  fill_row_ready,
+  input  logic                  rows_wanted
 );
 
   localparam int BANKS     = GROUP_BITS / 128;
@@ -148,6 +149,7 @@ module cce_buffer
   // shared with the fill, so the queue holds three rows. Two lanes need none.
   localparam int QUEUE_ROWS = (LANES == 4) ? 3 : 0;
 
+  logic                  row_sink;
   logic                  fill_here;
   logic                  ring_arrival;
   logic                  queue_empty;
@@ -165,20 +167,24 @@ module cce_buffer
   logic                  fill_write;
   logic                  restore_read;
 
+  // RESTORE_UNITS may reach past the last restored group. Once the unpacker
+  // has issued that group, every later row is taken here and dropped, so the
+  // ring empties and the held lines are freed.
+  assign row_sink     = fill_row_ready || !rows_wanted;
   assign fill_here    = restore_mode && fill_valid;
   assign ring_arrival = restore_mode && read_d2;
 
   assign fill_row_valid = !queue_empty || ring_arrival || (fill_here && ring_empty);
   assign fill_row_data  = !queue_empty ? queue_row : (read_d2 ? ring_data : fill_data);
-  assign fill_taken     = fill_row_valid && fill_row_ready;
+  assign fill_taken     = fill_row_valid && row_sink;
   assign queue_pop      = fill_taken && !queue_empty;
 
-  assign arrival_pass = ring_arrival && queue_empty && fill_row_ready;
+  assign arrival_pass = ring_arrival && queue_empty && row_sink;
   assign reject     = ring_arrival && !arrival_pass && !queue_room;
 
   // A complete row must go somewhere in its cycle, so the fill write has the
   // port before any read.
-  assign fill_bypass  = fill_here && ring_empty && queue_empty && fill_row_ready;
+  assign fill_bypass  = fill_here && ring_empty && queue_empty && row_sink;
   assign fill_queue   = fill_here && ring_empty && !fill_bypass && queue_room;
   assign fill_write   = fill_here && !fill_bypass && !fill_queue;
   assign restore_read = restore_mode && (unread || reject) && !fill_write
@@ -266,8 +272,9 @@ module cce_buffer
     end
   end
 
+  // A read in flight at a start belongs to the stream before it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || save_start || restore_start) begin
       read_d1  <= 1'b0;
       read_d2  <= 1'b0;
       drain_d1 <= 1'b0;
@@ -281,7 +288,7 @@ module cce_buffer
   // No row is written after the last one, so a read that leaves no unread
   // row behind takes the last.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || save_start || restore_start) begin
       read_last_d1 <= 1'b0;
       read_last_d2 <= 1'b0;
     end else begin

@@ -61,7 +61,9 @@ module cce_fabric_read
   // ==========================================================================
 
   logic [10:0] lines_left;
-  logic [4:0]  lines_in_flight;
+  // A credit may come back before its response, so every line that the ring
+  // can hold may be in flight at once.
+  logic [9:0]  lines_in_flight;
   logic [9:0]  lines_held;
   logic        response;
   logic        first_request;
@@ -86,7 +88,7 @@ module cce_fabric_read
     if (!rst_n) begin
       lines_in_flight <= '0;
     end else begin
-      lines_in_flight <= lines_in_flight + {4'd0, request} - {4'd0, response};
+      lines_in_flight <= lines_in_flight + {9'd0, request} - {9'd0, response};
     end
   end
 

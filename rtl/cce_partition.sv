@@ -145,6 +145,7 @@ module cce_partition
   logic                        fill_row_valid;
   logic [GROUP_BITS-1:0]       fill_row_data;
   logic                        fill_row_ready;
+  logic                        rows_wanted;
   logic [9:0]                  fill_rows_total;
 
   logic                        restore_rec_req_valid;
@@ -286,6 +287,7 @@ module cce_partition
     .fill_row_valid        (fill_row_valid),
     .fill_row_data         (fill_row_data),
     .fill_row_ready        (fill_row_ready),
+    .rows_wanted           (rows_wanted),
     .restore_rec_req_valid (restore_rec_req_valid),
     .restore_rec_req_group (restore_rec_req_group),
     .restore_rec_valid     (restore_rec_valid),
@@ -371,7 +373,8 @@ module cce_partition
     .fill_taken      (fill_taken),
     .fill_row_valid  (fill_row_valid),
     .fill_row_data   (fill_row_data),
-    .fill_row_ready  (fill_row_ready)
+    .fill_row_ready  (fill_row_ready),
+    .rows_wanted     (rows_wanted)
   );
 
   // ==========================================================================

@@ -20,6 +20,7 @@ module cce_unpacker
   input  logic                         fill_row_valid,
   input  logic [GROUP_BITS-1:0]        fill_row_data,
   output logic                         fill_row_ready,
+  output logic                         rows_wanted,
 
   // Index records
   output logic                         restore_rec_req_valid,
@@ -289,6 +290,10 @@ module cce_unpacker
       issued <= issued_next;
     end
   end
+
+  // Rows past the last issued group belong to no group, so the buffer drops
+  // them from here on.
+  assign rows_wanted = active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

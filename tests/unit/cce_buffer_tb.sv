@@ -106,7 +106,8 @@ module cce_buffer_tb;
     .fill_taken      (fill_taken),
     .fill_row_valid  (fill_row_valid),
     .fill_row_data   (fill_row_data),
-    .fill_row_ready  (fill_row_ready)
+    .fill_row_ready  (fill_row_ready),
+    .rows_wanted     (1'b1)
   );
 
   cce_fabric_write u_fabric_write (

@@ -89,6 +89,7 @@ module cce_restore_path_tb;
     .fill_row_valid        (fill_row_valid),
     .fill_row_data         (fill_row_data),
     .fill_row_ready        (fill_row_ready),
+    .rows_wanted           (),
     .restore_rec_req_valid (restore_rec_req_valid),
     .restore_rec_req_group (restore_rec_req_group),
     .restore_rec_valid     (restore_rec_valid),
