@@ -531,7 +531,12 @@ width, 45% of the height), which holds the memory-fabric hub. Its size follows
 from the partition's in section 8.1. The four partitions stand side by
 side along the south edge with 10 um channels that hold no cells. Network
 ports lie on the south edge under their partitions, behind a 15 um strip of
-port buffers. Memory-fabric ports lie on the two notch edges and AXI4-Lite
+port buffers. The requirements place them on the south and west edges. They
+are kept to the south edge because each partition's network pins lie on its
+own south edge under its lanes, so a port below them reaches its pin across
+the strip alone. A port on the west edge would carry its bit up to 980 um
+along the strip, past the ports of the other partitions, and spend the
+port's share of the cycle in wire. This departure is listed as a miss. Memory-fabric ports lie on the two notch edges and AXI4-Lite
 ports on the west edge. The core clock enters at the foot of the notch, the
 point of the edge nearest the four partitions' clock pins (section 7.1).
 Partitions 0 and 1 are mirrored (MY), so that every partition has its

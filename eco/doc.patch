@@ -80,7 +80,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -855,10 +858,104 @@
+@@ -860,10 +863,104 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  

@@ -59,6 +59,7 @@ unless a sign-off run is named. Each layout is made at a pinned thread count
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
 | Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
 | Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
+| Pin sides | GPU network ports on the south and west edges, memory-fabric ports on the notch edges, AXI4-Lite on the west | network ports (8,216) all on the south edge under their partitions (specification, section 8; listed miss); memory-fabric ports on both notch edges; AXI4-Lite, clocks, resets and test ports on the west | route-21 |
 | Die area | partition at most 54,300 um2, top at most 461,500 um2 | 54,151 um2 (frozen outline), 460,475 um2 | route-12, goals-1 |
 | Partition cells | 72,000 planned | 136,842 placed at LANES = 2 (115,135 synthesized) | route-12, signoff-11 |
 | Utilization, SLVT share | 63%, at most 28% | 62%; 0.73% (partition) | route-12 |
