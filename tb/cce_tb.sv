@@ -923,34 +923,64 @@ module cce_tb;
     end
   endtask
 
-  task automatic start_restore(int k, bit [33:0] base, ref_stream stream);
+  // Lines that a restore of the given units requests
+  function automatic int restore_lines(int units);
+    return 2 * ((units + ROW_UNITS - 1) / ROW_UNITS);
+  endfunction
+
+  // units and groups are the values written to RESTORE_UNITS and
+  // RESTORE_GROUPS, the stream's own when left at -1
+  task automatic start_restore(int k, bit [33:0] base, ref_stream stream, int units = -1, int groups = -1);
+    group_t expected[$];
+    if (units < 0) begin
+      units = stream.unit_count();
+    end
+    if (groups < 0) begin
+      groups = stream.group_count();
+    end
+    for (int group = 0; group < groups && group < stream.group_count(); group++) begin
+      expected.push_back(stream.groups[group]);
+    end
     sink[k].clear();
     sink[k].clear_log();
-    sink[k].expect_groups(stream.groups);
+    sink[k].expect_groups(expected);
     hub[k].clear_logs();
     reg_write(k, RESTORE_BASE_LO, base[31:0]);
     reg_write(k, RESTORE_BASE_HI, {30'd0, base[33:32]});
-    reg_write(k, RESTORE_UNITS, 32'(stream.unit_count()));
-    reg_write(k, RESTORE_GROUPS, 32'(stream.group_count()));
+    reg_write(k, RESTORE_UNITS, 32'(units));
+    reg_write(k, RESTORE_GROUPS, 32'(groups));
     restore_active[k] = 1;
     reg_write(k, CTRL, RESTORE_START);
   endtask
 
-  task automatic finish_restore(int k, bit [33:0] base, ref_stream stream, int timeout_cycles);
+  task automatic finish_restore(int k, bit [33:0] base, ref_stream stream, int timeout_cycles,
+                                int units = -1, int groups = -1);
     int lines;
     int seen [bit [33:0]];
+    if (units < 0) begin
+      units = stream.unit_count();
+    end
+    if (groups < 0) begin
+      groups = stream.group_count();
+    end
     wait_status(k, RESTORE_BUSY | RESTORE_DONE, RESTORE_DONE, timeout_cycles, "restore_done");
     restore_active[k] = 0;
+
+    // Every requested line has arrived once restore_done reads 1
+    if (hub[k].lines_due() != 0 || hub[k].response_log.size() != hub[k].request_log.size()) begin
+      fail($sformatf("partition %0d: restore_done with %0d requested lines still due (%0d requested, %0d answered)",
+                     k, hub[k].lines_due(), hub[k].request_log.size(), hub[k].response_log.size()));
+    end
     if (sink[k].pending() != 0) begin
       fail($sformatf("partition %0d: restore done with %0d of %0d groups missing",
-                     k, sink[k].pending(), stream.group_count()));
+                     k, sink[k].pending(), groups));
     end
-    lines = stream.line_count();
+    lines = restore_lines(units);
     for (int index = 0; index < hub[k].request_log.size(); index++) begin
       bit [33:0] address;
       address = hub[k].request_log[index];
       if (address - base >= 34'(lines)) begin
-        fail($sformatf("partition %0d: line 0x%09h requested, outside the stream of %0d lines at 0x%09h",
+        fail($sformatf("partition %0d: line 0x%09h requested, outside the %0d lines from 0x%09h",
                        k, address, lines, base));
       end else if (seen.exists(address)) begin
         fail($sformatf("partition %0d: line 0x%09h requested twice", k, address));
@@ -967,9 +997,9 @@ module cce_tb;
     finish_save(k, 40000, record_stride);
   endtask
 
-  task automatic restore_stream_on(int k, bit [33:0] base, ref_stream stream);
-    start_restore(k, base, stream);
-    finish_restore(k, base, stream, 40000);
+  task automatic restore_stream_on(int k, bit [33:0] base, ref_stream stream, int units = -1, int groups = -1);
+    start_restore(k, base, stream, units, groups);
+    finish_restore(k, base, stream, 40000, units, groups);
   endtask
 
   // ==========================================================================

@@ -265,6 +265,7 @@ package cce_tb_pkg;
     int        read_latency_max;
     int        read_credit_delay_min;
     int        read_credit_delay_max;
+    bit        read_credit_at_request;
     int        initial_delay;
 
     // Credits as the hub sees them
@@ -283,9 +284,11 @@ package cce_tb_pkg;
     line_t     unseen_data[$];
     longint    unseen_due[$];
 
-    // Responses in request order
+    // Responses in request order, and whether each request's credit has
+    // already gone back
     bit [33:0] pending_address[$];
     longint    pending_due[$];
+    bit        pending_credited[$];
     longint    last_due;
 
     // Logs
@@ -303,6 +306,7 @@ package cce_tb_pkg;
       read_latency_max = 1;
       read_credit_delay_min = 0;
       read_credit_delay_max = 0;
+      read_credit_at_request = 0;
       initial_delay = 0;
       link_seen = 0;
       write_held = 0;
@@ -323,6 +327,7 @@ package cce_tb_pkg;
       unseen_due.delete();
       pending_address.delete();
       pending_due.delete();
+      pending_credited.delete();
       last_due = 0;
     endfunction
 
@@ -334,14 +339,23 @@ package cce_tb_pkg;
       first_credit_cycle = -1;
     endfunction
 
+    // The read-request credit goes back a delay after the response, or after
+    // the request itself with at_request set, as from a hub whose request
+    // queue frees its slot once it passes the request on
     function void set_timing(int write_min, int write_max, int latency_min, int latency_max,
-                             int read_min, int read_max);
+                             int read_min, int read_max, bit at_request = 0);
       write_credit_delay_min = write_min;
       write_credit_delay_max = write_max;
       read_latency_min = latency_min;
       read_latency_max = latency_max;
       read_credit_delay_min = read_min;
       read_credit_delay_max = read_max;
+      read_credit_at_request = at_request;
+    endfunction
+
+    // Requested lines whose response has not been sent
+    function int lines_due();
+      return pending_address.size();
     endfunction
 
     function int take_due(ref longint due[$], input longint now);
@@ -397,6 +411,10 @@ package cce_tb_pkg;
           last_due = (due > last_due) ? due : last_due + 1;
           pending_address.push_back(req_addr);
           pending_due.push_back(last_due);
+          pending_credited.push_back(read_credit_at_request);
+          if (read_credit_at_request) begin
+            read_due.push_back(now + longint'(random.range(read_credit_delay_min, read_credit_delay_max)));
+          end
         end
       end
       if (write_credit_last) begin
@@ -469,9 +487,12 @@ package cce_tb_pkg;
         end
         response_log.push_back(pending_address[0]);
         response_cycle.push_back(now);
+        if (!pending_credited[0]) begin
+          read_due.push_back(now + longint'(random.range(read_credit_delay_min, read_credit_delay_max)));
+        end
         pending_address.pop_front();
         pending_due.pop_front();
-        read_due.push_back(now + longint'(random.range(read_credit_delay_min, read_credit_delay_max)));
+        pending_credited.pop_front();
       end
 
       write_credit_last = wr_credit;
