@@ -342,7 +342,7 @@
      foreach (groups[index]) begin
        stream.add(groups[index]);
      end
-@@ -1042,6 +1062,9 @@
+@@ -1072,6 +1092,9 @@
      rst_n = 1'b0;
      core_reset_count++;
      abort_traffic();
@@ -352,7 +352,7 @@
      repeat (cycles) @(negedge clk);
      rst_n = 1'b1;
    endtask
-@@ -1340,7 +1363,7 @@
+@@ -1370,7 +1393,7 @@
      end
      for (int offset = SAVE_BASE_LO; offset <= FALLBACK; offset += 4) begin
        reg_read(k, offset, value);
@@ -361,7 +361,7 @@
          fail($sformatf("partition %0d: word 0x%02h reads 0x%08h after reset", k, offset, value));
        end
      end
-@@ -2303,6 +2326,8 @@
+@@ -2333,6 +2356,8 @@
            reset_value = LINK_UP;
          end else if (offset == CREDITS) begin
            reset_value = FULL_CREDITS;
@@ -370,7 +370,7 @@
          end else begin
            reset_value = 32'd0;
          end
-@@ -2321,6 +2346,7 @@
+@@ -2351,6 +2376,7 @@
        reg_write(k, RESTORE_BASE_HI, pattern);
        reg_write(k, RESTORE_UNITS, pattern);
        reg_write(k, RESTORE_GROUPS, pattern);
@@ -378,7 +378,7 @@
      end
      for (int k = 0; k < PARTS; k++) begin
        pattern = 32'hFFFF_FFFF - 32'(k);
-@@ -2330,6 +2356,7 @@
+@@ -2360,6 +2386,7 @@
        expect_read(partition_address(k, RESTORE_BASE_HI), pattern & 32'h3, "RESTORE_BASE_HI");
        expect_read(partition_address(k, RESTORE_UNITS), pattern & 32'h3_FFFF, "RESTORE_UNITS");
        expect_read(partition_address(k, RESTORE_GROUPS), pattern & 32'h3FF, "RESTORE_GROUPS");
@@ -386,7 +386,7 @@
        reg_write(k, SAVE_BASE_HI, 32'h0);
        expect_read(partition_address(k, SAVE_BASE_HI), 32'h0, "SAVE_BASE_HI");
      end
-@@ -2383,7 +2410,7 @@
+@@ -2413,7 +2440,7 @@
        expect_status(k, LINK_UP, "after a write to STATUS");
        expect_read(partition_address(k, SAVE_UNITS), 32'd0, "SAVE_UNITS after a write");
        expect_read(partition_address(k, SAVE_GROUPS), 32'd0, "SAVE_GROUPS after a write");
@@ -395,7 +395,7 @@
        expect_read(partition_address(k, CREDITS), FULL_CREDITS, "CREDITS after a write");
        expect_read(partition_address(k, 'h30), 32'd0, "unused word after a write");
        expect_read(partition_address(k, 'hFC), 32'd0, "unused word after a write");
-@@ -2529,17 +2556,20 @@
+@@ -2559,17 +2586,20 @@
      return 1;
    endfunction
  
@@ -421,7 +421,7 @@
      $readmemh({prefix, "_packed.hex"}, vector_packed);
      $readmemh({prefix, "_index.hex"}, vector_index);
      $readmemh({prefix, "_meta.hex"}, vector_meta);
-@@ -2550,6 +2580,10 @@
+@@ -2580,6 +2610,10 @@
      lines = int'(vector_meta[2]);
    endtask
  
@@ -432,7 +432,7 @@
    line_t case_lines [PARTS][$];
    int    vector_meta_units [PARTS];
  
-@@ -2663,6 +2697,9 @@
+@@ -2693,6 +2727,9 @@
                          random.range(0, 2), random.range(2, 20));
        source[k].valid_percent = random.range(20, 100);
        sink[k].ready_percent = random.range(20, 100);
@@ -442,7 +442,7 @@
        if (last_stream == null || random.percent(50)) begin
          generator = new();
          for (int kind = 0; kind < KIND_COUNT; kind++) begin
-@@ -2694,6 +2731,670 @@
+@@ -2927,6 +2964,670 @@
    endtask
  
    // ==========================================================================
@@ -1113,7 +1113,7 @@
    // Run control
    // ==========================================================================
  
-@@ -2726,6 +3427,10 @@
+@@ -2959,6 +3660,10 @@
        save_armed[k] = 0;
        save_active[k] = 0;
        restore_active[k] = 0;
@@ -1124,10 +1124,10 @@
      end
      watchdog_cycles = 200000;
      checks_armed = 0;
-@@ -2747,6 +3452,8 @@
-       "registers": run_registers();
-       "vectors":   run_vectors();
+@@ -2982,6 +3687,8 @@
        "random":    run_random();
+       "restore_tail":  run_restore_tail();
+       "early_credits": run_early_credits();
 +      "fallback":  run_fallback();
 +      "fallback_resets": run_fallback_resets();
        default:     fail($sformatf("no run named %s", test_name));

@@ -2724,6 +2724,209 @@ module cce_tb;
   endtask
 
   // ==========================================================================
+  // Run: restore_tail
+  // ==========================================================================
+
+  // A restore that leaves rows of its stream unused, then a save or a
+  // restore of another stream with no reset between. The stream is
+  // +zero_groups=Z zero groups and 20 RAW groups. +groups=G of them are
+  // restored (all by default), RESTORE_UNITS is +extra_rows=R rows above the
+  // stream's units, and +then=save or +then=restore picks what follows.
+  //
+  // A zero group ahead puts each RAW group across two rows, so that the last
+  // group issues with the prefetch window full and a single extra row is left
+  // in the ring. Without it the window takes the first extra row before the
+  // last group issues, and only a second one is left. With LANES = 4 the
+  // buffer's 3-row queue takes up to three more rows, so that more extra
+  // rows are needed there to leave one in the ring.
+  //
+  // Rows left in the ring can be read again in a loop of three cycles, and a
+  // start that meets no read in flight shows nothing. The restore and what
+  // follows it are therefore run three times, with the next start 0, 1 and
+  // 2 axi_clk cycles later, which meets each phase of the loop once.
+  localparam int        TAIL_PART        = 3;
+  localparam bit [33:0] TAIL_BASE        = 34'h5000;
+  localparam bit [33:0] TAIL_NEXT_BASE   = 34'h6000;
+  localparam bit [33:0] TAIL_SAVE_BASE   = 34'h7000;
+  localparam int        TAIL_GROUPS      = 20;
+  localparam int        TAIL_NEXT_GROUPS = 10;
+  localparam int        TAIL_SAVE_GROUPS = 30;
+  localparam int        TAIL_OFFSETS     = 3;
+
+  function automatic line_t random_line();
+    line_t value;
+    for (int index = 0; index < 16; index++) begin
+      value[32*index +: 32] = random.next();
+    end
+    return value;
+  endfunction
+
+  function automatic ref_stream stream_of(group_t groups[$]);
+    ref_stream stream;
+    stream = new();
+    foreach (groups[index]) begin
+      stream.add(groups[index]);
+    end
+    return stream;
+  endfunction
+
+  // The stream's lines go straight into the hub's memory, followed by
+  // random lines up to the given count, and its first records into the index
+  task automatic place_stream(int k, bit [33:0] base, ref_stream stream, int lines, int records);
+    for (int index = 0; index < lines; index++) begin
+      hub[k].memory[base + 34'(index)] = (index < stream.line_count()) ? stream.line(index) : random_line();
+    end
+    for (int group = 0; group < records; group++) begin
+      index_write(k, group, stream.records[group]);
+    end
+  endtask
+
+  task automatic run_restore_tail();
+    int        k;
+    int        groups;
+    int        zero_groups;
+    int        extra_rows;
+    int        units;
+    string     follow;
+    ref_stream stream;
+    ref_stream next_stream;
+    group_t    stream_groups[$];
+    group_t    save_groups[$];
+
+    if (!$value$plusargs("zero_groups=%d", zero_groups)) begin
+      zero_groups = 0;
+    end
+    if (!$value$plusargs("extra_rows=%d", extra_rows)) begin
+      extra_rows = 0;
+    end
+    if (!$value$plusargs("then=%s", follow)) begin
+      follow = "save";
+    end
+    if (follow != "save" && follow != "restore") begin
+      fail($sformatf("+then=%s, expected save or restore", follow));
+      return;
+    end
+    k = TAIL_PART;
+    set_fast(k);
+    hub[k].set_timing(4, 4, 4, 4, 3, 3);
+    wait_credits(k, FULL_CREDITS, 200);
+
+    // 20 RAW groups, 5,120 units in 40 lines without zero groups
+    for (int index = 0; index < zero_groups; index++) begin
+      stream_groups.push_back('0);
+    end
+    stream_groups = {stream_groups, raw_groups(TAIL_GROUPS)};
+    stream = stream_of(stream_groups);
+    if (stream.mode_count[RAW] != SECTORS * TAIL_GROUPS) begin
+      fail($sformatf("%0d RAW sectors in the stream, expected %0d", stream.mode_count[RAW], SECTORS * TAIL_GROUPS));
+    end
+    if (!$value$plusargs("groups=%d", groups)) begin
+      groups = stream.group_count();
+    end
+    units = stream.unit_count() + extra_rows * ROW_UNITS;
+
+    for (int offset = 0; offset < TAIL_OFFSETS; offset++) begin
+      $display("NOTE partition %0d: restore of %0d of %0d groups with RESTORE_UNITS %0d, then a %s %0d axi_clk cycles on (error count %0d)",
+               k, groups, stream.group_count(), units, follow, offset, error_count);
+      place_stream(k, TAIL_BASE, stream, restore_lines(units), groups);
+      restore_stream_on(k, TAIL_BASE, stream, units, groups);
+      if (follow == "restore") begin
+        next_stream = stream_of(mixed_groups(TAIL_NEXT_GROUPS));
+        place_stream(k, TAIL_NEXT_BASE, next_stream, next_stream.line_count(), next_stream.group_count());
+      end
+      repeat (offset) @(posedge axi_clk);
+
+      if (follow == "save") begin
+        save_groups = mixed_groups(TAIL_SAVE_GROUPS);
+        save_stream_on(k, TAIL_SAVE_BASE, save_groups, 1);
+        restore_stream_on(k, TAIL_SAVE_BASE, save_stream[k]);
+      end else begin
+        restore_stream_on(k, TAIL_NEXT_BASE, next_stream);
+      end
+      wait_credits(k, FULL_CREDITS, 400);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: early_credits
+  // ==========================================================================
+
+  // The hub returns each read-request credit one cycle after the request,
+  // so the lines in flight are bounded by the read latency and the ring,
+  // not by the 16 credits
+  localparam int EARLY_PART        = 2;
+  localparam int EARLY_GROUPS      = 60;
+  localparam int EARLY_LATENCY     = 40;
+  localparam int EARLY_ROUNDS      = 6;
+  localparam int EARLY_NEXT_GROUPS = 8;
+
+  // Restore with the most lines due at the hub at any one time
+  task automatic restore_counting_due(int k, bit [33:0] base, ref_stream stream, int units, output int most_due);
+    bit restoring;
+    most_due = 0;
+    restoring = 1;
+    fork
+      begin
+        restore_stream_on(k, base, stream, units);
+        restoring = 0;
+      end
+      while (restoring) begin
+        @(posedge clk);
+        if (hub[k].lines_due() > most_due) begin
+          most_due = hub[k].lines_due();
+        end
+      end
+    join
+  endtask
+
+  task automatic run_early_credits();
+    int        k;
+    int        units;
+    int        extra_rows;
+    int        most_due;
+    bit [33:0] base;
+    ref_stream stream;
+    ref_stream next_stream;
+
+    k = EARLY_PART;
+    set_fast(k);
+    wait_credits(k, FULL_CREDITS, 200);
+
+    // 60 RAW groups with every response 40 cycles after its request
+    hub[k].set_timing(0, 2, EARLY_LATENCY, EARLY_LATENCY, 1, 1, 1);
+    stream = stream_of(raw_groups(EARLY_GROUPS));
+    base = random_base();
+    place_stream(k, base, stream, stream.line_count(), stream.group_count());
+    restore_counting_due(k, base, stream, stream.unit_count(), most_due);
+    $display("NOTE partition %0d: %0d RAW groups restored with up to %0d lines due", k, EARLY_GROUPS, most_due);
+    if (most_due <= 32) begin
+      fail($sformatf("partition %0d: at most %0d lines due, so no more than 32 requests were ever in flight", k, most_due));
+    end
+    wait_credits(k, FULL_CREDITS, 400);
+
+    // Restores 40 to 60 rows longer than their streams of 2 to 6 groups,
+    // each followed by a restore of another stream with slower credits
+    for (int round = 0; round < EARLY_ROUNDS; round++) begin
+      hub[k].set_timing(0, 2, 29, 32, 1, 1, 1);
+      stream = stream_of(mixed_groups(random.range(2, 6)));
+      extra_rows = random.range(40, 60);
+      units = stream.unit_count() + extra_rows * ROW_UNITS;
+      base = random_base();
+      place_stream(k, base, stream, restore_lines(units), stream.group_count());
+      restore_counting_due(k, base, stream, units, most_due);
+      $display("NOTE partition %0d: %0d groups restored with RESTORE_UNITS %0d, up to %0d lines due (error count %0d)",
+               k, stream.group_count(), units, most_due, error_count);
+
+      hub[k].set_timing(0, 2, 1, 4, 0, 2);
+      next_stream = stream_of(mixed_groups(EARLY_NEXT_GROUPS));
+      base = random_base();
+      place_stream(k, base, next_stream, next_stream.line_count(), next_stream.group_count());
+      restore_stream_on(k, base, next_stream);
+    end
+    wait_credits(k, FULL_CREDITS, 400);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2777,6 +2980,8 @@ module cce_tb;
       "registers": run_registers();
       "vectors":   run_vectors();
       "random":    run_random();
+      "restore_tail":  run_restore_tail();
+      "early_credits": run_early_credits();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     wait_clk(20);
