@@ -73,14 +73,7 @@
       "+test=registers",
       "+test=vectors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=restore_tail +groups=1 +then=save",
-      "+test=restore_tail +groups=1 +then=restore",
-      "+test=restore_tail +groups=8 +then=save",
-      "+test=restore_tail +zero_groups=1 +extra_rows=1 +then=restore",
-      "+test=restore_tail +extra_rows=2 +then=save",
-      "+test=restore_tail +extra_rows=6 +then=restore",
-      "+test=early_credits"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

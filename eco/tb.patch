@@ -442,7 +442,7 @@
        if (last_stream == null || random.percent(50)) begin
          generator = new();
          for (int kind = 0; kind < KIND_COUNT; kind++) begin
-@@ -2927,6 +2964,670 @@
+@@ -2944,6 +2981,670 @@
    endtask
  
    // ==========================================================================
@@ -1113,7 +1113,7 @@
    // Run control
    // ==========================================================================
  
-@@ -2959,6 +3660,10 @@
+@@ -2976,6 +3677,10 @@
        save_armed[k] = 0;
        save_active[k] = 0;
        restore_active[k] = 0;
@@ -1124,7 +1124,7 @@
      end
      watchdog_cycles = 200000;
      checks_armed = 0;
-@@ -2982,6 +3687,8 @@
+@@ -3005,6 +3710,8 @@
        "random":    run_random();
        "restore_tail":  run_restore_tail();
        "early_credits": run_early_credits();

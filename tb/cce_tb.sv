@@ -2724,7 +2724,7 @@ module cce_tb;
   endtask
 
   // ==========================================================================
-  // Run: restore_tail
+  // Run: restore_tail, also part of the run lengths
   // ==========================================================================
 
   // A restore that leaves rows of its stream unused, then a save or a
@@ -2732,6 +2732,7 @@ module cce_tb;
   // +zero_groups=Z zero groups and 20 RAW groups. +groups=G of them are
   // restored (all by default), RESTORE_UNITS is +extra_rows=R rows above the
   // stream's units, and +then=save or +then=restore picks what follows.
+  // Without any of these the run takes its six cases in turn.
   //
   // A zero group ahead puts each RAW group across two rows, so that the last
   // group issues with the prefetch window full and a single extra row is left
@@ -2781,31 +2782,14 @@ module cce_tb;
     end
   endtask
 
-  task automatic run_restore_tail();
+  task automatic restore_tail(int groups, int zero_groups, int extra_rows, string follow);
     int        k;
-    int        groups;
-    int        zero_groups;
-    int        extra_rows;
     int        units;
-    string     follow;
     ref_stream stream;
     ref_stream next_stream;
     group_t    stream_groups[$];
     group_t    save_groups[$];
 
-    if (!$value$plusargs("zero_groups=%d", zero_groups)) begin
-      zero_groups = 0;
-    end
-    if (!$value$plusargs("extra_rows=%d", extra_rows)) begin
-      extra_rows = 0;
-    end
-    if (!$value$plusargs("then=%s", follow)) begin
-      follow = "save";
-    end
-    if (follow != "save" && follow != "restore") begin
-      fail($sformatf("+then=%s, expected save or restore", follow));
-      return;
-    end
     k = TAIL_PART;
     set_fast(k);
     hub[k].set_timing(4, 4, 4, 4, 3, 3);
@@ -2820,7 +2804,7 @@ module cce_tb;
     if (stream.mode_count[RAW] != SECTORS * TAIL_GROUPS) begin
       fail($sformatf("%0d RAW sectors in the stream, expected %0d", stream.mode_count[RAW], SECTORS * TAIL_GROUPS));
     end
-    if (!$value$plusargs("groups=%d", groups)) begin
+    if (groups < 0) begin
       groups = stream.group_count();
     end
     units = stream.unit_count() + extra_rows * ROW_UNITS;
@@ -2847,8 +2831,41 @@ module cce_tb;
     end
   endtask
 
+  // One case from +groups, +zero_groups, +extra_rows and +then, or else
+  // every case in turn
+  task automatic run_restore_tail();
+    int    groups;
+    int    zero_groups;
+    int    extra_rows;
+    string follow;
+    bit    one_case;
+    one_case = 0;
+    groups = -1;
+    zero_groups = 0;
+    extra_rows = 0;
+    follow = "save";
+    one_case |= $value$plusargs("groups=%d", groups);
+    one_case |= $value$plusargs("zero_groups=%d", zero_groups);
+    one_case |= $value$plusargs("extra_rows=%d", extra_rows);
+    one_case |= $value$plusargs("then=%s", follow);
+    if (follow != "save" && follow != "restore") begin
+      fail($sformatf("+then=%s, expected save or restore", follow));
+      return;
+    end
+    if (one_case) begin
+      restore_tail(groups, zero_groups, extra_rows, follow);
+    end else begin
+      restore_tail(1, 0, 0, "save");
+      restore_tail(1, 0, 0, "restore");
+      restore_tail(8, 0, 0, "save");
+      restore_tail(-1, 1, 1, "restore");
+      restore_tail(-1, 0, 2, "save");
+      restore_tail(-1, 0, 6, "restore");
+    end
+  endtask
+
   // ==========================================================================
-  // Run: early_credits
+  // Run: early_credits, also part of the run credits
   // ==========================================================================
 
   // The hub returns each read-request credit one cycle after the request,
@@ -2974,9 +2991,15 @@ module cce_tb;
       "workload":  run_workload();
       "latency":   run_latency();
       "resets":    run_resets();
-      "credits":   run_credits();
+      "credits":   begin
+                     run_credits();
+                     run_early_credits();
+                   end
       "roundtrip": run_roundtrip();
-      "lengths":   run_lengths();
+      "lengths":   begin
+                     run_lengths();
+                     run_restore_tail();
+                   end
       "registers": run_registers();
       "vectors":   run_vectors();
       "random":    run_random();
