@@ -222,11 +222,12 @@ signoff-eco: signoff-build-eco
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
+# The partitions' runs go one after the other: each holds about 28 GB at its
+# peak (signoff-12), and two side by side ran out of memory.
 signoff-all: signoff-build-eco
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	( status=0; $(call signoff_run,cce_partition,base); exit $$status ) & base=$$!; \
-	( status=0; $(call signoff_run,cce_partition,eco); exit $$status ) & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
+	$(call signoff_run,cce_partition,base); \
+	$(call signoff_run,cce_partition,eco); \
 	$(call signoff_run,cce_top,base); \
 	$(call signoff_run,cce_top,eco); \
 	$(MAKE) own-checks-base || status=1; \

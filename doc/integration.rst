@@ -19,11 +19,11 @@ registers is specified in doc/interface.rst and the design in
 doc/specification.rst.
 
 Every figure below names the run that made it (runs/README.rst). The
-layouts behind the hand-off views are the partition of run route-12 and the
-top of run route-21; figures of older layouts name their runs. The
-partition is signed off (SIGNOFF PASS, run signoff-11, on the same GDS as
-the view). The top is not signed off, and its open misses stand in
-signoff/pending.
+layouts behind the hand-off views are the partition and the top of run
+route-22; figures of older layouts name their runs. Neither level is signed
+off on route-22: the partition's sign-off run (signoff-12) passed 22 checks,
+slack among them, before it was stopped, and the top has no whole run. The
+open misses stand in signoff/pending.
 
 2 Outline
 =========
@@ -32,8 +32,8 @@ signoff/pending.
 -------
 
 The top is a rectangle without its northeast corner, which is left to the
-memory-fabric hub. The die outline, the same on route-11a and route-21, is
-given below, in um, from the origin anticlockwise.
+memory-fabric hub. The die outline, the same on route-11a, route-21 and
+route-22, is given below, in um, from the origin anticlockwise.
 
 ======  ===========  ===========  ==================================
 Vertex  x (um)       y (um)       Corner
@@ -76,8 +76,8 @@ centre.
 3.1 Top pin sides
 -----------------
 
-The pins, placed alike on route-11a and route-21, lie on the edges listed
-below. Partition k owns bits Wk to W(k+1)-1 of each bus of width 4W
+The pins, placed alike on route-11a, route-21 and route-22, lie on the
+edges listed below. Partition k owns bits Wk to W(k+1)-1 of each bus of width 4W
 (doc/interface.rst, section 1).
 
 ===========================================  ===========  ==================================  ======
@@ -160,13 +160,13 @@ Clock        ``func``     ``shift``    Relation
                                        and equal to ``clk`` in shift
 ===========  ===========  ===========  ==================================
 
-On route-21 at SS the top's tree reaches its own ``clk`` registers 459.3 ps
-after the ``clk`` pin on average, with 36.5 ps of skew, and the partitions'
-registers at 427.7 to 471.3 ps. ``axi_clk`` is delayed at its root to match,
-and its registers are reached at 460.2 ps. At FF the ``clk`` registers are
-reached at 305.6 ps on average and the ``axi_clk`` registers at 285.0 ps.
+On route-22 at SS the top's tree reaches its own ``clk`` registers 503.5 ps
+after the ``clk`` pin on average, with 52.0 ps of skew, and the partitions'
+registers at 467.7 to 524.9 ps. ``axi_clk`` is delayed at its root to match,
+and its registers are reached at 504.8 ps. At FF the ``clk`` registers are
+reached at 342.1 ps on average and the ``axi_clk`` registers at 289.3 ps.
 The figures come from the clock report of the final layout, with extracted
-parasitics and derates off (runs/README.rst, section 2.58). The timing views
+parasitics and derates off (runs/README.rst, section 2.59). The timing views
 carry this insertion delay in their arcs, so the chip times the engine from
 its clock pins.
 
@@ -244,17 +244,15 @@ and hold at FF, with 5% derates and the constraints' uncertainty.
 ===============  ==============  ==============  ==============================
 Level            Setup (ps)      Hold (ps)       Run
 ===============  ==============  ==============  ==============================
-cce_partition    +2.3            +8.1            signoff-11, sign-off
-cce_top          +4.5            +7.0            route-21, flow extraction
-both, flat       -2.1            +10.3           route-21 with route-12, listed
+cce_partition    +6.5            +9.6            signoff-12, slack check
+cce_top          +3.4            +9.8            route-22, flow extraction
+both, flat       +8.6            +3.2            route-22, flow extraction
 ===============  ==============  ==============  ==============================
 
-Flat timing misses by 2.1 ps at the output ``net_restore_data[595]`` in
-mode ``func`` at SS, a listed miss (``flat_timing_setup``); route-19 and
-route-20, which differ from route-21 in the grid alone, met by 3.1 and
-4.5 ps. The sign-off command's slack check passed at every corner and mode
-on route-19 and route-20 (runs top19 and top20); it has not been run on
-route-21.
+Flat timing reads both levels' final netlists with their extracted
+parasitics, in both modes at SS and FF. The sign-off command's slack check
+passed at every corner and mode on route-19 and route-20 (runs top19 and
+top20); it has not been run on route-22.
 
 6 Power
 =======
@@ -293,9 +291,8 @@ add: 2.0% inside a partition and 1.0% at the top, with 7 mW for each
 =============  ======  ======  ================  ================================
 Level          Rail    Limit   Drop              Run
 =============  ======  ======  ================  ================================
-cce_partition  VDD     2.0%    1.16% (8.14 mV)   signoff-11 (eco: signoff-eco-3,
-                                                 1.16%)
-cce_partition  VSS     2.0%    1.25% (8.75 mV)   signoff-11 (eco: 1.25%)
+cce_partition  VDD     2.0%    1.34% (9.41 mV)   signoff-12 (route-22)
+cce_partition  VSS     2.0%    1.35% (9.43 mV)   signoff-12 (route-22)
 cce_top        VDD     1.0%    0.70% (4.88 mV)   top21-ir (route-21)
 cce_top        VSS     1.0%    0.66% (4.61 mV)   top21-ir (route-21)
 =============  ======  ======  ================  ================================
@@ -305,9 +302,10 @@ sources. The top's is taken against its M7 pin shapes as ideal sources,
 with each partition's current fed into the M6 stripes of its abstract at
 the partition's centre line. On route-21 a pair of M7 straps runs at every
 partition's centre line, where the drop reads 0.0 mV, and the worst drop of
-the top lies among its own cells, at index bank 0 (run top21-ir). The sum
+the top lies among its own cells, at index bank 0 (run top21-ir).
+Route-22 keeps route-21's grid, and its drop has not been judged. The sum
 per rail, the partition's worst and the top's worst taken together, is at
-most 1.16% + 0.70% = 1.86% of VDD and 1.25% + 0.66% = 1.91% of VSS, within
+most 1.34% + 0.70% = 2.04% of VDD and 1.35% + 0.66% = 2.01% of VSS, within
 the 3% per rail. The chip's grid down to the top's M7 pins adds to these.
 
 7 Metal layers
@@ -467,7 +465,7 @@ The views have these limits, which integration must allow for:
   arrival of the shipped reference at each corner.
 * The timing of every path through an SRAM rests on the typical-only
   ``fakeram`` views with a 10% derate, and is an estimate.
-* The top's views are written from route-21, which is not signed off
+* The top's views are written from route-22, which is not signed off
   (section 5.3).
 
 9 Revisions
