@@ -33,7 +33,7 @@ run is named. Each layout is made at a pinned thread count
   size, design, structure, crossings, equiv, coverage, placement, rtl,
   bench, lvs, grid, electrical, parasitics, slack, corners, macros, power,
   ir, gatesim, drc and mutants. The constraint audit behind clocks, sdc,
-  constrained and exceptions had reached about one port in seven, and
+  constrained and exceptions had checked 3,345 of 3,377 ports, and
   routing and goals had not reported. The layouts before the repair (route-12,
   signoff-11) are no longer those of the RTL.
 - ECO partition: eco-3 has **no whole sign-off run**. Each of four tries
@@ -77,8 +77,8 @@ run is named. Each layout is made at a pinned thread count
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
 | Clock skew, top | balanced to the partitions' insertion | 60.8 ps over registers, SRAMs and the partitions' insertion at SS, 59.5 ps at TT, 78.7 ps across all clocks at FF (own limit 60 ps; listed); registers of `clk` 52.0 ps at SS | route-22 (`make clock-report`) |
 | Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and 1 gcell edge of 1 track at the top (listed); the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, eco-3, top19, top20 |
-| Coverage of lines and branches | 90% | base partition: the coverage check passed on route-22 (signoff-12); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-12, eco-bench |
-| Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-12; survivors 16, 28 and 108); top: TOP_MUTANTS; ECO lines 83 caught and 22 proved of 105 (before the repair) | signoff-12, mutants-9f, bench-gaps |
+| Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-12); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-12, eco-bench |
+| Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-12; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (before the repair) | signoff-12, mutants-22, bench-gaps |
 | Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, eco-3 |
 | Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, eco-3 |
 | IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-22 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
