@@ -1113,7 +1113,7 @@
    // Run control
    // ==========================================================================
  
-@@ -2976,6 +3677,10 @@
+@@ -2984,6 +3685,10 @@
        save_armed[k] = 0;
        save_active[k] = 0;
        restore_active[k] = 0;
@@ -1124,12 +1124,37 @@
      end
      watchdog_cycles = 200000;
      checks_armed = 0;
-@@ -3005,6 +3710,8 @@
-       "random":    run_random();
-       "restore_tail":  run_restore_tail();
-       "early_credits": run_early_credits();
-+      "fallback":  run_fallback();
-+      "fallback_resets": run_fallback_resets();
-       default:     fail($sformatf("no run named %s", test_name));
-     endcase
-     wait_clk(20);
+@@ -2996,7 +3701,7 @@
+ 
+     bring_up();
+     case (test_name)
+-      "workload", "latency", "resets", "credits", "roundtrip", "lengths", "registers", "vectors", "random", "restore_tail", "early_credits":
++      "workload", "latency", "resets", "credits", "roundtrip", "lengths", "registers", "vectors", "random", "restore_tail", "early_credits", "fallback", "fallback_resets":
+         bench_ready = 1;
+       default: begin
+         fail($sformatf("no run named %s", test_name));
+@@ -3105,6 +3810,24 @@
+       wait_clk(20);
+       end_run();
+     end
++  end
++
++  initial begin
++    wait (bench_ready);
++    if (test_name == "fallback") begin
++      run_fallback();
++      wait_clk(20);
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (bench_ready);
++    if (test_name == "fallback_resets") begin
++      run_fallback_resets();
++      wait_clk(20);
++      end_run();
++    end
+   end
+ 
+ endmodule

@@ -2958,6 +2958,14 @@ module cce_tb;
     $finish;
   endtask
 
+  // Each run is a process of its own, started once the bring-up has passed.
+  // The simulator builds every task into each process that calls it, so one
+  // process that called every run became a single function of 519,000 lines
+  // of C++ that took over an hour to compile with -O1 (the ECO's mutant
+  // bench, which timed out the CI run of commit 612a1d4); split, the largest
+  // is 165,000 lines, and the bench builds in about six minutes.
+  bit bench_ready = 0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2988,27 +2996,115 @@ module cce_tb;
 
     bring_up();
     case (test_name)
-      "workload":  run_workload();
-      "latency":   run_latency();
-      "resets":    run_resets();
-      "credits":   begin
-                     run_credits();
-                     run_early_credits();
-                   end
-      "roundtrip": run_roundtrip();
-      "lengths":   begin
-                     run_lengths();
-                     run_restore_tail();
-                   end
-      "registers": run_registers();
-      "vectors":   run_vectors();
-      "random":    run_random();
-      "restore_tail":  run_restore_tail();
-      "early_credits": run_early_credits();
-      default:     fail($sformatf("no run named %s", test_name));
+      "workload", "latency", "resets", "credits", "roundtrip", "lengths", "registers", "vectors", "random", "restore_tail", "early_credits":
+        bench_ready = 1;
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        wait_clk(20);
+        end_run();
+      end
     endcase
-    wait_clk(20);
-    end_run();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "latency") begin
+      run_latency();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      run_resets();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "credits") begin
+      run_credits();
+      run_early_credits();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "roundtrip") begin
+      run_roundtrip();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "lengths") begin
+      run_lengths();
+      run_restore_tail();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      run_registers();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "vectors") begin
+      run_vectors();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "random") begin
+      run_random();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "restore_tail") begin
+      run_restore_tail();
+      wait_clk(20);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "early_credits") begin
+      run_early_credits();
+      wait_clk(20);
+      end_run();
+    end
   end
 
 endmodule
