@@ -186,7 +186,7 @@ check-routed:
 # every run has reported.
 #   make signoff        the base revision: both levels
 #   make signoff-eco    the raw-fallback revision: both levels
-#   make signoff-all    both; the two partition runs side by side
+#   make signoff-all    both; the partition runs one after the other
 SIGNOFF_JOBS_cce_partition ?= 4
 SIGNOFF_JOBS_cce_top       ?= 6
 
@@ -222,8 +222,8 @@ signoff-eco: signoff-build-eco
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
-# The partitions' runs go one after the other: each holds about 28 GB at its
-# peak (signoff-12), and two side by side ran out of memory.
+# The partitions' runs go one after the other: each holds 28 to 36 GB at its
+# peak (signoff-12, signoff-13), and two side by side ran out of memory.
 signoff-all: signoff-build-eco
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(call signoff_run,cce_partition,base); \

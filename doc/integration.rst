@@ -20,10 +20,9 @@ doc/specification.rst.
 
 Every figure below names the run that made it (runs/README.rst). The
 layouts behind the hand-off views are the partition and the top of run
-route-22; figures of older layouts name their runs. Neither level is signed
-off on route-22: the partition's sign-off run (signoff-12) passed 22 checks,
-slack among them, before it was stopped, and the top has no whole run. The
-open misses stand in signoff/pending.
+route-22; figures of older layouts name their runs. The base partition is
+signed off on route-22 (signoff-13, SIGNOFF PASS); the top has no whole
+sign-off run. The open misses stand in signoff/pending.
 
 2 Outline
 =========
@@ -244,7 +243,7 @@ and hold at FF, with 5% derates and the constraints' uncertainty.
 ===============  ==============  ==============  ==============================
 Level            Setup (ps)      Hold (ps)       Run
 ===============  ==============  ==============  ==============================
-cce_partition    +6.5            +9.6            signoff-12, slack check
+cce_partition    +6.5            +9.6            signoff-13, SIGNOFF PASS
 cce_top          +3.4            +9.8            route-22, flow extraction
 both, flat       +8.6            +3.2            route-22, flow extraction
 ===============  ==============  ==============  ==============================
@@ -291,8 +290,8 @@ add: 2.0% inside a partition and 1.0% at the top, with 7 mW for each
 =============  ======  ======  ================  ================================
 Level          Rail    Limit   Drop              Run
 =============  ======  ======  ================  ================================
-cce_partition  VDD     2.0%    1.34% (9.41 mV)   signoff-12 (route-22)
-cce_partition  VSS     2.0%    1.35% (9.43 mV)   signoff-12 (route-22)
+cce_partition  VDD     2.0%    1.34% (9.41 mV)   signoff-13 (route-22)
+cce_partition  VSS     2.0%    1.35% (9.43 mV)   signoff-13 (route-22)
 cce_top        VDD     1.0%    0.70% (4.88 mV)   top21-ir (route-21)
 cce_top        VSS     1.0%    0.66% (4.61 mV)   top21-ir (route-21)
 =============  ======  ======  ================  ================================

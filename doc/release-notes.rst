@@ -47,8 +47,8 @@ names the commit, each file's checksum and the stage that wrote it
 =======================  =========================================  ==========================
 Level and revision       Status                                     Run
 =======================  =========================================  ==========================
-partition, base          not signed off: signoff-12 stopped with    runs/README.rst, 2.60
-                         22 checks passed, 6 not reported
+partition, base          SIGNOFF PASS on route-22, 28 checks        runs/README.rst, 2.61
+                         passed (signoff-13)
 partition, eco           not signed off: no whole run on eco-3      runs/README.rst, 2.60
 top, base                not signed off: no whole run               runs/README.rst, 2.60
 top, eco                 not signed off: no whole run               runs/README.rst, 2.60

@@ -4,18 +4,18 @@ cce_partition-base,bench_restore_sectors_per_cycle,2
 cce_partition-base,bench_save_sectors_per_cycle,2
 cce_partition-base,bench_workload_end_ns,2733
 cce_partition-base,bench_workload_start_ns,892
-cce_partition-base,cell_area_um2,20826.6
+cce_partition-base,cell_area_um2,20902.3
 cce_partition-base,core_area_um2,52151.2
 cce_partition-base,die_area_um2,54151.5
 cce_partition-base,excepted_endpoints,0
 cce_partition-base,exceptions,4
-cce_partition-base,hold_slack_ns,0.008121
+cce_partition-base,hold_slack_ns,0.009556
 cce_partition-base,period_ns,0.6667
-cce_partition-base,power_mw,115.973
-cce_partition-base,setup_slack_ns,0.002324
-cce_partition-base,synth_cells,115135
-cce_partition-base,timed_endpoints,102494
-cce_partition-base,wire_length_um,1.29171e+06
+cce_partition-base,power_mw,116.777
+cce_partition-base,setup_slack_ns,0.006505
+cce_partition-base,synth_cells,119242
+cce_partition-base,timed_endpoints,102560
+cce_partition-base,wire_length_um,1.31275e+06
 cce_partition-eco,bench_restore_latency_cycles,11
 cce_partition-eco,bench_restore_sectors_per_cycle,2
 cce_partition-eco,bench_save_sectors_per_cycle,2

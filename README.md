@@ -28,14 +28,11 @@ section 7.1). Routed timing is the flow's own extraction unless a sign-off
 run is named. Each layout is made at a pinned thread count
 (tools/README.rst).
 
-- Base partition: route-22 is **not signed off**. Its whole sign-off run
-  (signoff-12) had passed 22 checks when the session stopped it: lock,
-  size, design, structure, crossings, equiv, coverage, placement, rtl,
-  bench, lvs, grid, electrical, parasitics, slack, corners, macros, power,
-  ir, gatesim, drc and mutants. The constraint audit behind clocks, sdc,
-  constrained and exceptions had checked 3,345 of 3,377 ports, and
-  routing and goals had not reported. The layouts before the repair (route-12,
-  signoff-11) are no longer those of the RTL.
+- Base partition: route-22 is **signed off**. Its whole sign-off run
+  (signoff-13, commit 342bdb4) ended in SIGNOFF PASS with 28 checks
+  passed: slack +6.5 ps setup at SS and +9.6 ps hold at FF, IR drop 1.34%
+  of VDD and 1.35% of VSS, drc, lvs, routing, clocks, sdc, mutants (28 of
+  30 and 19 of 20) and bench among them (runs/README.rst, section 2.61).
 - ECO partition: eco-3 has **no whole sign-off run**. Each of four tries
   beside the base's run was ended by the session's memory guard, since the
   two runs need about 28 GB each at their peaks. Its final netlist is
@@ -62,7 +59,7 @@ run is named. Each layout is made at a pinned thread count
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps in the sign-off command's slack check (signoff-12, not a whole run); ECO +7.5 ps, +7.1 ps (flow), no whole sign-off run on eco-3 | route-22, signoff-12, eco-3 |
+| Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps at sign-off (signoff-13, SIGNOFF PASS); ECO +7.5 ps, +7.1 ps (flow), no whole sign-off run on eco-3 | route-22, signoff-13, eco-3 |
 | Core clock at SS, top | 666.7 ps | +3.4 ps setup, +9.8 ps hold (flow), +3.5 ps and +9.8 ps with the ECO views; flat +8.6 ps setup in func at SS, +3.2 ps hold at FF; the sign-off command's slack check has not run on route-22 (it passed on route-19 and route-20, top19, top20) | route-22, eco-3 |
 | Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 213 to 217 ps to the pins at the top (`make clock-report`, flow extraction) | route-22 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
@@ -77,12 +74,12 @@ run is named. Each layout is made at a pinned thread count
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
 | Clock skew, top | balanced to the partitions' insertion | 60.8 ps over registers, SRAMs and the partitions' insertion at SS, 59.5 ps at TT, 78.7 ps across all clocks at FF (own limit 60 ps; listed); registers of `clk` 52.0 ps at SS | route-22 (`make clock-report`) |
 | Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and 1 gcell edge of 1 track at the top (listed); the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, eco-3, top19, top20 |
-| Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-12); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-12, eco-bench |
-| Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-12; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (before the repair) | signoff-12, mutants-22, bench-gaps |
+| Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-13); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-13, eco-bench |
+| Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-13; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (`make eco-mutants` on the repaired RTL) | signoff-13, mutants-22, eco-mutants-22 |
 | Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, eco-3 |
 | Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, eco-3 |
 | IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-22 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
-| Whole sign-off run | SIGNOFF PASS | base partition: no whole run on route-22 (signoff-12 stopped with 22 checks passed and 6 not reported); ECO partition: no whole run on eco-3 (four tries beside the base's run were ended by the memory guard); top: no whole run | signoff-12 |
+| Whole sign-off run | SIGNOFF PASS | base partition: **SIGNOFF PASS** on route-22, 28 checks passed (signoff-13); ECO partition: no whole run on eco-3 (four tries beside the base's run were ended by the memory guard); top: no whole run | signoff-13 |
 
 ## Revisions
 
@@ -123,10 +120,11 @@ runs the partition's whole sign-off (-j 4) and the top's (-j 6, which needs
 the partition's passed drc and lvs) and the project's own checks of the base
 (`make own-checks-base`); `make signoff-eco` does the same for the ECO
 revision, and `make signoff-all` both, one run after the other. A
-partition's run holds about 28 GB at its peak, so two side by side do not
-fit in this machine's 47 GB (runs/README.rst, section 2.60). No whole run
-of the top has been made, and no whole run of either level has been timed
-on route-22. `make handoff` builds the hand-off
+partition's run holds 28 to 36 GB at its peak, so two side by side do not
+fit in this machine's 47 GB (runs/README.rst, sections 2.60 and 2.61); the
+base partition's whole run on route-22 took 2 hours 51 minutes at -j 10
+(signoff-13), most of it in the constraint audit's two single-threaded
+timing sessions. No whole run of the top has been made. `make handoff` builds the hand-off
 views of both revisions with a manifest, and `make check-handoff-sdc` loads
 each shipped SDC in a plain timing session without the sign-off command
 (doc/integration.rst, section 8).
