@@ -209,13 +209,19 @@ set cts(buffer_distance)      150
 # partition alone, so hold repair keeps that much in hand.
 set cts(hold_margin)          6
 # axi_clk is timed together with clk, whose tree waits for the partitions'
-# insertion delay, so the axi_clk tree is delayed at its root to match.
+# insertion delay, so the axi_clk tree is delayed at its root to match. The
+# delay cells are SLVT, as the clk tree's buffers are, so that the two clocks
+# keep together at every corner: route-22's chain of 17 LVT and RVT cells
+# matched clk at SS (504.8 against 503.5 ps) but sped up 1.74 times to FF
+# where the SLVT tree sped up 1.47 times, and its registers stood 53 ps before
+# the clk registers' mean there (78.7 ps of skew across the clocks).
 set cts(follow)               {axi_clk clk}
-set cts(delay_cell)           BUFx4_ASAP7_75t_L
+set cts(delay_cell)           BUFx4_ASAP7_75t_SL
 set cts(delay_trial)          4
 # On the routed layout the delay cells change flavour within one footprint to
-# bring the follower's registers to the leader's (routed_repair.tcl).
-set cts(follow_flavours)      {faster BUFx4_ASAP7_75t_SL slower BUFx4_ASAP7_75t_R}
+# bring the follower's registers to the leader's (routed_repair.tcl). SLVT is
+# the fastest flavour, so a follower that lands late stays as it is.
+set cts(follow_flavours)      {faster BUFx4_ASAP7_75t_SL slower BUFx4_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------
 # Routing
