@@ -27,7 +27,7 @@ team's approval of the register map (doc/integration.rst, section 9).
 Revision    Content
 ==========  ===================================================================
 base        the RTL with the restore path's repair (commit 8d8f08f), the
-            base partition (route-22) and the top (route-22) laid out on it
+            base partition (route-22) and the top (route-24) laid out on it
 eco         the raw-fallback change (``FALLBACK`` field N at offset 0x28 of
             each partition's register bank), made as a functional ECO on the
             base's routed partition (eco-3); the top keeps the base's layout
@@ -65,17 +65,12 @@ at the time of writing:
   cycle. LANES = 2 is the built configuration and passes.
 - ``lanes4_restore_throughput``: 3.42 sectors per cycle at LANES = 4, below
   4; the build at LANES = 2 gives 2.00 as designed.
-- ``cce_top_route_overflow``: 1 track on 1 gcell edge over capacity before
-  detailed routing on route-22, at the partitions' north edge beside the
-  notch corner; the detailed router leaves 0 violations.
 - ``cce_top:routing``: the routing check's first pass read 111 markers of
   one net each in the top's own wiring on route-20, not yet judged at the
-  check's other tile sizes; route-22 has not been checked.
+  check's other tile sizes; route-24 has not been checked.
 - ``cce_top_signoff_run``: the top's whole sign-off run has not been made.
 - ``network_ports_west``: the GPU network ports stand on the south edge
   alone, where the requirements ask for the south and west edges.
-- ``cce_top_clock_skew``: route-22's top reads 60.8 ps of skew at SS and
-  78.7 ps across all clocks at FF, over the own limit of 60 ps.
 - ``cce_partition_clock_latency``: the partition's registers are clocked
   301.6 ps after its clock pin on average at SS, 1.6 ps over the budget of
   300 ps.

@@ -21,8 +21,9 @@ the base's routed partition. The RTL of commit 8d8f08f repairs the
 partition's restore path (rows past the last restored group are dropped, a
 start clears the ring's read pipeline, and the count of lines in flight
 holds every line the ring can hold), and the layouts were made again on it
-from synthesis: the partition and the top of route-22 and the ECO stage's
-eco-3, each named with its figures in runs/README.rst, section 2.59. Both
+from synthesis: the partition of route-22, the ECO stage's eco-3 and the
+top of route-24, each named with its figures in runs/README.rst, sections
+2.59 and 2.62. Both
 clock trees start with a planned trunk of SLVT buffers (specification,
 section 7.1). Routed timing is the flow's own extraction unless a sign-off
 run is named. Each layout is made at a pinned thread count
@@ -41,16 +42,18 @@ run is named. Each layout is made at a pinned thread count
   over the ECO abstract's changed shape. The ECO stage before the repair was signed off
   (signoff-eco-3 on eco-2).
 - Top, both revisions: **not signed off**; no whole sign-off run of the top
-  has been made. Route-22 meets in the flow (+3.4 ps setup, +9.8 ps hold)
-  and in flat timing (+8.6 ps setup in func at SS, +3.2 ps hold at FF), and
-  its final netlist is equivalent to the RTL. Its clock tree came out
-  about 42 ps later than route-21's, and its skew over all clocks is 60.8
-  ps at SS and 78.7 ps at FF against the own limit of 60 ps (listed).
-  A DRC run on route-22 was stopped after 35 of its 931 windows. On
-  route-20 the sign-off command's slack, clocks, exceptions, constrained, sdc, electrical, corners, parasitics, power,
-  placement and macros checks passed (top20), and on route-21 its IR and
-  grid checks passed (0.70% of VDD, 0.66% of VSS, top21-ir); route-22 has
-  the same grid and floorplan, and these checks have not been run on it.
+  has been made. Route-24 meets in the flow (+12.8 ps setup, +10.0 ps hold)
+  and in flat timing (+8.1 ps setup in func at SS, +9.8 ps hold at FF),
+  with no gcell edge over capacity, and its final netlist is equivalent to
+  the RTL. Its `axi_clk` delay chain is SLVT, and the skew over all clocks
+  is 59.8, 58.5 and 58.8 ps at SS, TT and FF, within the own limit of 60 ps
+  (route-22's LVT chain gave 78.7 ps at FF). No sign-off check has run on
+  route-24; a DRC run on route-22 was stopped after 35 of its 931 windows.
+  On route-20 the sign-off command's slack, clocks, exceptions,
+  constrained, sdc, electrical, corners, parasitics, power, placement and
+  macros checks passed (top20), and on route-21 its IR and grid checks
+  passed (0.70% of VDD, 0.66% of VSS, top21-ir); route-24 has the same grid
+  and floorplan.
 - Release 1.0 has **not** been made: `make signoff`, `make signoff-eco` and
   `make handoff` have not yet run from a clean checkout of a release
   commit.
@@ -60,8 +63,8 @@ run is named. Each layout is made at a pinned thread count
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps at sign-off (signoff-13, SIGNOFF PASS); ECO +7.5 ps, +7.1 ps (flow), no whole sign-off run on eco-3 | route-22, signoff-13, eco-3 |
-| Core clock at SS, top | 666.7 ps | +3.4 ps setup, +9.8 ps hold (flow), +3.5 ps and +9.8 ps with the ECO views; flat +8.6 ps setup in func at SS, +3.2 ps hold at FF; the sign-off command's slack check has not run on route-22 (it passed on route-19 and route-20, top19, top20) | route-22, eco-3 |
-| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 213 to 217 ps to the pins at the top (`make clock-report`, flow extraction) | route-22 |
+| Core clock at SS, top | 666.7 ps | +12.8 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.1 ps setup in func at SS, +9.8 ps hold at FF; the sign-off command's slack check has not run on route-24 (it passed on route-19 and route-20, top19, top20) | route-24, eco-3 |
+| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 206 to 211 ps to the pins at the top (`make clock-report`, flow extraction) | route-22, route-24 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
 | Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
 | Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
@@ -72,13 +75,13 @@ run is named. Each layout is made at a pinned thread count
 | Reserve into the C4 size and mode registers | 250 ps in the base | 325.2 ps base; 95.1 ps left after the change | route-22, eco-3 |
 | ECO size | at most 300 cells added or resized, 1% moved | 190 added, 8 resized in place (`make check-eco`: ECO_CHECK); clock tree, pins and outline unchanged | eco-3 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
-| Clock skew, top | balanced to the partitions' insertion | 60.8 ps over registers, SRAMs and the partitions' insertion at SS, 59.5 ps at TT, 78.7 ps across all clocks at FF (own limit 60 ps; listed); registers of `clk` 52.0 ps at SS | route-22 (`make clock-report`) |
-| Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and 1 gcell edge of 1 track at the top (listed); the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, eco-3, top19, top20 |
+| Clock skew, top | balanced to the partitions' insertion | 59.8 ps over registers, SRAMs and the partitions' insertion and across all clocks at SS, 58.5 ps at TT, 58.8 ps at FF (own limit 60 ps); registers of `clk` 44.1 ps at SS | route-24 (`make clock-report`) |
+| Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and at the top; the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, route-24, eco-3, top19, top20 |
 | Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-13); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-13, eco-bench |
 | Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-13; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (`make eco-mutants` on the repaired RTL) | signoff-13, mutants-22, eco-mutants-22 |
-| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, eco-3 |
-| Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, eco-3 |
-| IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-22 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
+| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, route-24, eco-3 |
+| Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, route-24, eco-3 |
+| IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-24 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
 | Whole sign-off run | SIGNOFF PASS | base partition: **SIGNOFF PASS** on route-22, 28 checks passed (signoff-13); ECO partition: no whole run on eco-3 (four tries beside the base's run were ended by the memory guard); top: no whole run | signoff-13 |
 
 ## Revisions
@@ -148,7 +151,7 @@ The GPU network ports stand on the south edge alone, where the
 requirements ask for the south and west edges (listed; specification,
 section 8).
 
-The top's open items (runs/README.rst, sections 2.49 to 2.59):
+The top's open items (runs/README.rst, sections 2.49 to 2.62):
 
 - Whole run: none has been made for either revision. Most of the memory is
   held in the sign-off command's own process: its DRC alone held about 16
@@ -170,16 +173,10 @@ The top's open items (runs/README.rst, sections 2.49 to 2.59):
   strips on route-20, nearly all of one net each in the top's own wiring;
   the command keeps only those that stand at two more tile sizes, and those
   passes had not run. OpenROAD's checker on the layout's own DEF read none
-  of them at the places sampled. Listed as `cce_top:routing`; route-22 has
+  of them at the places sampled. Listed as `cce_top:routing`; route-24 has
   not been checked.
-- Clock tree: route-22's top tree came out about 42 ps later than
-  route-21's at the partitions' pins and at the top's registers alike, and
-  its skew over all clocks (60.8 ps at SS, 78.7 ps at FF) is over the own
-  limit of 60 ps (listed as `cce_top_clock_skew`). The cause was not found.
-- IR drop: met on route-21 (top21-ir); route-22 keeps its grid and has not
+- IR drop: met on route-21 (top21-ir); route-24 keeps its grid and has not
   been judged.
-- Global overflow before detailed routing is 1 gcell edge at the top; the
-  detailed router leaves no violation there.
 
 The partition's survivors 16 and 28 are proved equivalent by hand, outside
 the sign-off command, which still counts them; so are the top's 11 and 21
