@@ -253,7 +253,7 @@ both, flat       +8.1            +9.8            route-24, flow extraction
 Flat timing reads both levels' final netlists with their extracted
 parasitics, in both modes at SS and FF. The sign-off command's slack check
 passed at every corner and mode on route-19 and route-20 (runs top19 and
-top20); it has not been run on route-24.
+top20), and on route-24 (top24, 42 of 42 items).
 
 6 Power
 =======

@@ -49,7 +49,8 @@ Level and revision       Status                                     Run
 =======================  =========================================  ==========================
 partition, base          SIGNOFF PASS on route-22, 28 checks        runs/README.rst, 2.61
                          passed (signoff-13)
-partition, eco           not signed off: no whole run on eco-3      runs/README.rst, 2.60
+partition, eco           SIGNOFF PASS on eco-3, 29 checks passed    runs/README.rst, 2.63
+                         (signoff-eco-4)
 top, base                not signed off: no whole run               runs/README.rst, 2.60
 top, eco                 not signed off: no whole run               runs/README.rst, 2.60
 =======================  =========================================  ==========================

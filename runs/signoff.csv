@@ -21,15 +21,15 @@ cce_partition-eco,bench_restore_sectors_per_cycle,2
 cce_partition-eco,bench_save_sectors_per_cycle,2
 cce_partition-eco,bench_workload_end_ns,2733
 cce_partition-eco,bench_workload_start_ns,892
-cce_partition-eco,cell_area_um2,20851.8
+cce_partition-eco,cell_area_um2,20927.1
 cce_partition-eco,core_area_um2,52151.2
 cce_partition-eco,die_area_um2,54151.5
 cce_partition-eco,excepted_endpoints,0
 cce_partition-eco,exceptions,4
-cce_partition-eco,hold_slack_ns,0.007503
+cce_partition-eco,hold_slack_ns,0.009348
 cce_partition-eco,period_ns,0.6667
-cce_partition-eco,power_mw,116.022
-cce_partition-eco,setup_slack_ns,0.002801
-cce_partition-eco,synth_cells,116877
-cce_partition-eco,timed_endpoints,102562
-cce_partition-eco,wire_length_um,1.29761e+06
+cce_partition-eco,power_mw,116.823
+cce_partition-eco,setup_slack_ns,0.007387
+cce_partition-eco,synth_cells,115721
+cce_partition-eco,timed_endpoints,102628
+cce_partition-eco,wire_length_um,1.31809e+06

@@ -34,21 +34,21 @@ run is named. Each layout is made at a pinned thread count
   passed: slack +6.5 ps setup at SS and +9.6 ps hold at FF, IR drop 1.34%
   of VDD and 1.35% of VSS, drc, lvs, routing, clocks, sdc, mutants (28 of
   30 and 19 of 20) and bench among them (runs/README.rst, section 2.61).
-- ECO partition: eco-3 has **no whole sign-off run**. Each of four tries
-  beside the base's run was ended by the session's memory guard, since the
-  two runs need about 28 GB each at their peaks. Its final netlist is
-  equivalent to the patched RTL, its scan shift passes, and the router's
-  rule check reads no violation in the partition or in the top's routes
-  over the ECO abstract's changed shape. The ECO stage before the repair was signed off
-  (signoff-eco-3 on eco-2).
+- ECO partition: eco-3 is **signed off**. Its whole sign-off run
+  (signoff-eco-4, `-D variant=eco`, commit 7004690) ended in SIGNOFF PASS
+  with 29 checks passed: slack +7.4 ps setup at SS and +9.3 ps hold at FF,
+  IR drop 1.34% of VDD and 1.35% of VSS, frozen (the ECO's cells against
+  the base), bench (15 runs), gatesim, drc, lvs and routing among them.
+  `make check-eco` passes on its report: 190 cells added and 8 resized of
+  the limit of 300, none moved (runs/README.rst, section 2.63).
 - Top, both revisions: **not signed off**; no whole sign-off run of the top
   has been made. Route-24 meets in the flow (+12.8 ps setup, +10.0 ps hold)
   and in flat timing (+8.1 ps setup in func at SS, +9.8 ps hold at FF),
   with no gcell edge over capacity, and its final netlist is equivalent to
   the RTL. Its `axi_clk` delay chain is SLVT, and the skew over all clocks
   is 59.8, 58.5 and 58.8 ps at SS, TT and FF, within the own limit of 60 ps
-  (route-22's LVT chain gave 78.7 ps at FF). No sign-off check has run on
-  route-24; a DRC run on route-22 was stopped after 35 of its 931 windows.
+  (route-22's LVT chain gave 78.7 ps at FF). The sign-off command's slack
+  check passed on route-24 (top24, 42 of 42 items); a DRC run on route-22 was stopped after 35 of its 931 windows.
   On route-20 the sign-off command's slack, clocks, exceptions,
   constrained, sdc, electrical, corners, parasitics, power, placement and
   macros checks passed (top20), and on route-21 its IR and grid checks
@@ -62,8 +62,8 @@ run is named. Each layout is made at a pinned thread count
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps at sign-off (signoff-13, SIGNOFF PASS); ECO +7.5 ps, +7.1 ps (flow), no whole sign-off run on eco-3 | route-22, signoff-13, eco-3 |
-| Core clock at SS, top | 666.7 ps | +12.8 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.1 ps setup in func at SS, +9.8 ps hold at FF; the sign-off command's slack check has not run on route-24 (it passed on route-19 and route-20, top19, top20) | route-24, eco-3 |
+| Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps at sign-off (signoff-13, SIGNOFF PASS); ECO +7.5 ps, +7.1 ps (flow), +7.4 ps and +9.3 ps at sign-off (signoff-eco-4, SIGNOFF PASS) | route-22, signoff-13, eco-3, signoff-eco-4 |
+| Core clock at SS, top | 666.7 ps | +12.8 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.1 ps setup in func at SS, +9.8 ps hold at FF; the sign-off command's slack check passed, 42 of 42 items (top24, `--only`, the partition timed by its views) | route-24, eco-3, top24 |
 | Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 206 to 211 ps to the pins at the top (`make clock-report`, flow extraction) | route-22, route-24 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
 | Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
@@ -73,7 +73,7 @@ run is named. Each layout is made at a pinned thread count
 | Partition cells | 72,000 planned | 136,064 placed at LANES = 2, taps and fill left out (119,250 synthesized) | route-22 |
 | Utilization, SLVT share | 63%, at most 28% | 62%; 0.89% of the partition's cells on the routed layout (0.20% before the clock tree) | route-22 |
 | Reserve into the C4 size and mode registers | 250 ps in the base | 325.2 ps base; 95.1 ps left after the change | route-22, eco-3 |
-| ECO size | at most 300 cells added or resized, 1% moved | 190 added, 8 resized in place (`make check-eco`: ECO_CHECK); clock tree, pins and outline unchanged | eco-3 |
+| ECO size | at most 300 cells added or resized, 1% moved | 190 added, 8 resized in place, 0 moved (`make check-eco` on signoff-eco-4: PASS); clock tree, pins and outline unchanged | eco-3, signoff-eco-4 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
 | Clock skew, top | balanced to the partitions' insertion | 59.8 ps over registers, SRAMs and the partitions' insertion and across all clocks at SS, 58.5 ps at TT, 58.8 ps at FF (own limit 60 ps); registers of `clk` 44.1 ps at SS | route-24 (`make clock-report`) |
 | Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and at the top; the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, route-24, eco-3, top19, top20 |
@@ -82,7 +82,7 @@ run is named. Each layout is made at a pinned thread count
 | Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, route-24, eco-3 |
 | Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, route-24, eco-3 |
 | IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-24 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
-| Whole sign-off run | SIGNOFF PASS | base partition: **SIGNOFF PASS** on route-22, 28 checks passed (signoff-13); ECO partition: no whole run on eco-3 (four tries beside the base's run were ended by the memory guard); top: no whole run | signoff-13 |
+| Whole sign-off run | SIGNOFF PASS | base partition: **SIGNOFF PASS** on route-22, 28 checks passed (signoff-13); ECO partition: **SIGNOFF PASS** on eco-3, 29 checks passed (signoff-eco-4); top: no whole run (its slack check passed on route-24, top24) | signoff-13, signoff-eco-4, top24 |
 
 ## Revisions
 
