@@ -30,12 +30,12 @@ run is named. Each layout is made at a pinned thread count
 (tools/README.rst).
 
 - Base partition: route-22 is **signed off**. Its whole sign-off run
-  (signoff-13, commit 342bdb4) ended in SIGNOFF PASS with 28 checks
+  (signoff-13, commit 612a1d4) ended in SIGNOFF PASS with 28 checks
   passed: slack +6.5 ps setup at SS and +9.6 ps hold at FF, IR drop 1.34%
   of VDD and 1.35% of VSS, drc, lvs, routing, clocks, sdc, mutants (28 of
   30 and 19 of 20) and bench among them (runs/README.rst, section 2.61).
 - ECO partition: eco-3 is **signed off**. Its whole sign-off run
-  (signoff-eco-4, `-D variant=eco`, commit 7004690) ended in SIGNOFF PASS
+  (signoff-eco-4, `-D variant=eco`, commit 28ad3dc) ended in SIGNOFF PASS
   with 29 checks passed: slack +7.4 ps setup at SS and +9.3 ps hold at FF,
   IR drop 1.34% of VDD and 1.35% of VSS, frozen (the ECO's cells against
   the base), bench (15 runs), gatesim, drc, lvs and routing among them.
