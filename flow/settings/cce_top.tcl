@@ -142,9 +142,9 @@ set repair(gate_flavours)     {L SL}
 # of their cells, from the endpoint back (routed_repair.tcl): route-13 ended
 # at -2.5 ps on an mf_wr_data output and -0.4 ps on a restore data output.
 # The ports' reference register is the one nearest the mean clock arrival.
-# Here that mean is the top's own registers'; in flat timing, as at sign-off,
-# the partitions' registers make most of it, and on route-23 it stood 7.8 ps
-# earlier, so that the mf_wr_data outputs at +3.4 ps in the flow read -1.9 ps
+# Here that mean is the top's own registers'; in flat timing (make
+# flat-timing) the partitions' registers make most of it, and on route-23 it
+# stood 7.8 ps earlier, so that the mf_wr_data outputs at +3.4 ps in the flow read -1.9 ps
 # flat. The margin covers that offset.
 set repair(routed_setup_margin) 12
 # Hold buffers come out of paths under this much setup slack while their
