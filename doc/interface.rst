@@ -231,6 +231,7 @@ ends                                                     earlier access
 The AXI4-Lite slave serves one access at a time. It takes a write when both
 address and data are present (they may arrive in either order) and a read
 when no write is waiting. The slave answers an access that finds it free
-within 7 ``axi_clk`` cycles of taking it. Its ``s_axi_bvalid`` or
-``s_axi_rvalid`` is then high at the 7th rising edge of ``axi_clk`` after
-the one that took the access, or earlier.
+within 7 ``axi_clk`` cycles of taking it, or 8 when ``rst_n`` asserts before
+the answer. Its ``s_axi_bvalid`` or ``s_axi_rvalid`` is then high at the 7th
+(or 8th) rising edge of ``axi_clk`` after the one that took the access, or
+earlier.

@@ -184,11 +184,10 @@ prefetch window holds the first three rows of the stream, or all of its rows
 when it has fewer. Later records are read ahead through a queue. The restore
 is complete when the last beat has been accepted and every requested line has
 arrived. The partition then clears ``STATUS.restore_busy`` and sets
-``STATUS.restore_done``. ``STATUS`` takes its new value at the 1st rising edge
-of ``clk`` after the one that takes the last beat at the top's pins. When the
-last requested line comes after the last beat, ``STATUS`` changes instead at
-the 2nd edge after the one that samples that line at the top's pins, and at
-the 4th for partitions 0 and 1.
+``STATUS.restore_done``. ``STATUS`` takes its new value at the later of the
+1st rising edge of ``clk`` after the one that takes the last beat at the top's
+pins and the 2nd after the one that samples the last requested line there (the
+4th for partitions 0 and 1).
 
 The decoder takes each sector's mode and size from the record, and its
 reference from the previously decoded sector of the same position. The data

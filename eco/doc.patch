@@ -57,7 +57,7 @@
  
  Examples of sector sizes are given below.
  
-@@ -268,7 +270,8 @@
+@@ -267,7 +269,8 @@
  C3     minimum of the sizes and mode choice, registered in the lane
         (``best_size_q``, ``best_mode_q``)
  C4     ``mode_q`` in the lane, and the size and mode copies at the centre
@@ -67,7 +67,7 @@
  P1     running offset ``offset <= offset + size0 + size1 + size2 + size3``,
         lane start offsets, index record; payload items joined in the lane
  P2     payload shifted by bits 2 to 0 of its start offset
-@@ -281,9 +284,9 @@
+@@ -280,9 +283,9 @@
  valid in cycle t+6.
  
  The minimum is registered in C3 ahead of the size registers, outside the
@@ -80,7 +80,7 @@
  
  4.3 Offset loop
  ---------------
-@@ -860,10 +863,104 @@
+@@ -859,10 +862,104 @@
  register bits at ``LANES`` = 2. At ``LANES`` = 2 each partition moves two
  sectors a cycle in each direction, and saves keep that rate at 2:1.
  
