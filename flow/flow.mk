@@ -96,7 +96,12 @@ $(FLOW_BUILD)/11_finish.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(F
 # GDS
 # -----------------------------------------------------------------------------
 # The layout's DEF is streamed with the cells' GDS, and at the top with the
-# partition's GDS. The fakeram views have no drawn layout.
+# partition's GDS. The fakeram views have no drawn layout. The stream's dates
+# are then set to zero, so that a stream of the same DEF is the same file and
+# keeps its hash in the sign-off records: streamed again from an unchanged
+# DEF, route-22's partition GDS differed from the one that signoff-13 had
+# read in its date records alone, and the top's sign-off then no longer
+# matched it.
 GDS_CELLS       := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_BLOCKS_cce_partition :=
 GDS_BLOCKS_cce_top       := $(BUILD)/cce_partition/final.gds
@@ -105,7 +110,7 @@ GDS_LEFS_cce_top         := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef 
                             $(BUILD)/cce_partition/abstract/cce_partition.lef
 GDS_CELL_LEFS   := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL)) $(call stamp,scripts/gds_fixed_dates.py)
 	mkdir -p $(FLOW_BUILD)/gds
 	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/gds/tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -117,6 +122,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL))
 	    -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/gds/layout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	    || (tail -n 30 $(FLOW_BUILD)/logs/gds.log; exit 1)
+	python3 scripts/gds_fixed_dates.py $(FLOW_BUILD)/final.gds >> $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || (rm -f $(FLOW_BUILD)/final.gds; tail -n 5 $(FLOW_BUILD)/logs/gds.log; exit 1)
 
 # -----------------------------------------------------------------------------
 # Partition abstract
