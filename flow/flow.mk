@@ -135,16 +135,30 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL)) $(call s
 # markers where the top's wires end on the pins (runs/README.rst, section
 # 2.53). scripts/abstract_ports.py moves that metal into the pins' ports; the
 # LEF as written stays beside it as cce_partition_band.lef.
+# The LEF as written has no cut shape, and the top's router put vias beside
+# the partition's own vias at its pins, 24 nm apart where the deck wants 33
+# (V4.S.1-2-3 at the north pins of route-24, signoff run cce_top-eco).
+# scripts/abstract_cuts.py adds the drawn cuts of the band (ABSTRACT_BAND, the
+# width that the abstract keeps as drawn) on the layers that the top's router
+# uses, V2 to V5, as obstructions; they are taken from the partition's GDS
+# (ASAP7's GDS layers 25, 35, 45 and 55).
+ABSTRACT_BAND ?= 3
+ABSTRACT_CUTS ?= V2=25 V3=35 V4=45 V5=55
 ABSTRACT_SOURCE ?= 11_finish
 abstract: $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(BUILD)/cce_partition/$(ABSTRACT_SOURCE).odb $(call stamp,flow/abstract.tcl) $(call hook,abstract) \
-                      $(call stamp,constraints/cce_partition_func.sdc scripts/abstract_ports.py)
+                      $(call stamp,constraints/cce_partition_func.sdc scripts/abstract_ports.py scripts/abstract_cuts.py) \
+                      $(BUILD)/cce_partition/final.gds
 	$(call flow_stage,abstract,cce_partition,CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_SS)
 	mv $(BUILD)/cce_partition/abstract/cce_partition.lef $(BUILD)/cce_partition/abstract/cce_partition_band.lef
 	python3 scripts/abstract_ports.py $(BUILD)/cce_partition/abstract/cce_partition_band.lef \
-	    $(BUILD)/cce_partition/abstract/cce_partition.lef --report $(BUILD)/cce_partition/logs/abstract_ports.txt \
+	    $(BUILD)/cce_partition/abstract/cce_partition_ports.lef --report $(BUILD)/cce_partition/logs/abstract_ports.txt \
 	    > $(BUILD)/cce_partition/logs/abstract_ports.log 2>&1 || (cat $(BUILD)/cce_partition/logs/abstract_ports.log; exit 1)
+	$(PYTHON_EXE) scripts/abstract_cuts.py $(BUILD)/cce_partition/abstract/cce_partition_ports.lef \
+	    $(BUILD)/cce_partition/final.gds $(BUILD)/cce_partition/abstract/cce_partition.lef \
+	    --band $(ABSTRACT_BAND) $(addprefix --layer ,$(ABSTRACT_CUTS)) \
+	    > $(BUILD)/cce_partition/logs/abstract_cuts.log 2>&1 || (cat $(BUILD)/cce_partition/logs/abstract_cuts.log; exit 1)
 	$(call flow_stage,abstract,cce_partition,CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_TT)
 	$(call flow_stage,abstract,cce_partition,CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),_FF)
 
