@@ -137,7 +137,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(GDS_BLOCKS_$(LEVEL)) $(call s
 # LEF as written stays beside it as cce_partition_band.lef.
 # The LEF as written has no cut shape, and the top's router put vias beside
 # the partition's own vias at its pins, 24 nm apart where the deck wants 33
-# (V4.S.1-2-3 at the north pins of route-24, signoff run cce_top-eco).
+# (V4.S.1-2-3 at the north pins of route-24, run top-eco, runs/README.rst,
+# section 2.64).
 # scripts/abstract_cuts.py adds the drawn cuts of the band (ABSTRACT_BAND, the
 # width that the abstract keeps as drawn) on the layers that the top's router
 # uses, V2 to V5, as obstructions; they are taken from the partition's GDS
