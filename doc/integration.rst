@@ -20,7 +20,7 @@ doc/specification.rst.
 
 Every figure below names the run that made it (runs/README.rst). The
 layouts behind the hand-off views are the partition of run route-22 and
-the top of run route-24; figures of older layouts name their runs. The base partition is
+the top of run route-25; figures of older layouts name their runs. The base partition is
 signed off on route-22 (signoff-13, SIGNOFF PASS); the top has no whole
 sign-off run. The open misses stand in signoff/pending.
 
@@ -31,8 +31,8 @@ sign-off run. The open misses stand in signoff/pending.
 -------
 
 The top is a rectangle without its northeast corner, which is left to the
-memory-fabric hub. The die outline, the same on route-11a, route-21, route-22
-and route-24, is given below, in um, from the origin anticlockwise.
+memory-fabric hub. The die outline, the same on route-11a, route-21, route-22,
+route-24 and route-25, is given below, in um, from the origin anticlockwise.
 
 ======  ===========  ===========  ==================================
 Vertex  x (um)       y (um)       Corner
@@ -75,8 +75,8 @@ centre.
 3.1 Top pin sides
 -----------------
 
-The pins, placed alike on route-11a, route-21, route-22 and route-24, lie on the
-edges listed below. Partition k owns bits Wk to W(k+1)-1 of each bus of width 4W
+The pins, placed alike on route-11a, route-21, route-22, route-24 and route-25, lie
+on the edges listed below. Partition k owns bits Wk to W(k+1)-1 of each bus of width 4W
 (doc/interface.rst, section 1).
 
 ===========================================  ===========  ==================================  ======
@@ -159,15 +159,15 @@ Clock        ``func``     ``shift``    Relation
                                        and equal to ``clk`` in shift
 ===========  ===========  ===========  ==================================
 
-On route-24 at SS the top's tree reaches its own ``clk`` registers 495.8 ps
-after the ``clk`` pin on average, with 44.1 ps of skew, and the partitions'
-registers at 460.4 to 518.9 ps. ``axi_clk`` is delayed at its root by a
+On route-25 at SS the top's tree reaches its own ``clk`` registers 494.5 ps
+after the ``clk`` pin on average, with 42.3 ps of skew, and the partitions'
+registers at 459.7 to 518.3 ps. ``axi_clk`` is delayed at its root by a
 chain of SLVT cells to match, and its registers are reached at 495.6 ps. At
-FF the ``clk`` registers are reached at 340.9 ps on average and the
-``axi_clk`` registers at 310.9 ps; the skew over all clocks is 59.8 ps at
-SS, 58.5 ps at TT and 58.8 ps at FF. The figures come from the clock report
+FF the ``clk`` registers are reached at 339.7 ps on average and the
+``axi_clk`` registers at 310.9 ps; the skew over all clocks is 58.5 ps at
+SS, 56.8 ps at TT and 57.1 ps at FF. The figures come from the clock report
 of the final layout, with extracted parasitics and derates off
-(runs/README.rst, section 2.62). The timing views
+(runs/README.rst, section 2.64). The timing views
 carry this insertion delay in their arcs, so the chip times the engine from
 its clock pins.
 
@@ -246,8 +246,8 @@ and hold at FF, with 5% derates and the constraints' uncertainty.
 Level            Setup (ps)      Hold (ps)       Run
 ===============  ==============  ==============  ==============================
 cce_partition    +6.5            +9.6            signoff-13, SIGNOFF PASS
-cce_top          +12.8           +10.0           route-24, flow extraction
-both, flat       +8.1            +9.8            route-24, flow extraction
+cce_top          +13.6           +10.0           route-25, flow extraction
+both, flat       +8.6            +5.6            route-25, flow extraction
 ===============  ==============  ==============  ==============================
 
 Flat timing reads both levels' final netlists with their extracted
@@ -466,7 +466,7 @@ The views have these limits, which integration must allow for:
   arrival of the shipped reference at each corner.
 * The timing of every path through an SRAM rests on the typical-only
   ``fakeram`` views with a 10% derate, and is an estimate.
-* The top's views are written from route-24, which is not signed off
+* The top's views are written from route-25, which is not signed off
   (section 5.3).
 
 9 Revisions

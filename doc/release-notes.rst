@@ -27,7 +27,7 @@ team's approval of the register map (doc/integration.rst, section 9).
 Revision    Content
 ==========  ===================================================================
 base        the RTL with the restore path's repair (commit 8d8f08f), the
-            base partition (route-22) and the top (route-24) laid out on it
+            base partition (route-22) and the top (route-25) laid out on it
 eco         the raw-fallback change (``FALLBACK`` field N at offset 0x28 of
             each partition's register bank), made as a functional ECO on the
             base's routed partition (eco-3); the top keeps the base's layout
@@ -48,11 +48,17 @@ names the commit, each file's checksum and the stage that wrote it
 Level and revision       Status                                     Run
 =======================  =========================================  ==========================
 partition, base          SIGNOFF PASS on route-22, 28 checks        runs/README.rst, 2.61
-                         passed (signoff-13)
+                         passed (signoff-13), on a GDS that         and 2.64
+                         carried the stream's dates; the flow now
+                         streams the same layout with zero dates,
+                         a file that no run has read
 partition, eco           SIGNOFF PASS on eco-3, 29 checks passed    runs/README.rst, 2.63
-                         (signoff-eco-4)
-top, base                not signed off: no whole run               runs/README.rst, 2.60
-top, eco                 not signed off: no whole run               runs/README.rst, 2.60
+                         (signoff-eco-4), on a GDS with the         and 2.64
+                         stream's dates, as above
+top, base                not signed off: no whole run               runs/README.rst, 2.64
+top, eco                 not signed off: the whole run on route-24  runs/README.rst, 2.64
+                         (top-eco) was ended by the memory guard
+                         after 17 checks had passed
 =======================  =========================================  ==========================
 
 4 Listed misses
@@ -68,7 +74,7 @@ at the time of writing:
   4; the build at LANES = 2 gives 2.00 as designed.
 - ``cce_top:routing``: the routing check's first pass read 111 markers of
   one net each in the top's own wiring on route-20, not yet judged at the
-  check's other tile sizes; route-24 has not been checked.
+  check's other tile sizes; route-25 has not been checked.
 - ``cce_top_signoff_run``: the top's whole sign-off run has not been made.
 - ``network_ports_west``: the GPU network ports stand on the south edge
   alone, where the requirements ask for the south and west edges.

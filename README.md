@@ -22,8 +22,8 @@ partition's restore path (rows past the last restored group are dropped, a
 start clears the ring's read pipeline, and the count of lines in flight
 holds every line the ring can hold), and the layouts were made again on it
 from synthesis: the partition of route-22, the ECO stage's eco-3 and the
-top of route-24, each named with its figures in runs/README.rst, sections
-2.59 and 2.62. Both
+top of route-25, each named with its figures in runs/README.rst, sections
+2.59, 2.62 and 2.64. Both
 clock trees start with a planned trunk of SLVT buffers (specification,
 section 7.1). Routed timing is the flow's own extraction unless a sign-off
 run is named. Each layout is made at a pinned thread count
@@ -42,18 +42,26 @@ run is named. Each layout is made at a pinned thread count
   `make check-eco` passes on its report: 190 cells added and 8 resized of
   the limit of 300, none moved (runs/README.rst, section 2.63).
 - Top, both revisions: **not signed off**; no whole sign-off run of the top
-  has been made. Route-24 meets in the flow (+12.8 ps setup, +10.0 ps hold)
-  and in flat timing (+8.1 ps setup in func at SS, +9.8 ps hold at FF),
-  with no gcell edge over capacity, and its final netlist is equivalent to
-  the RTL. Its `axi_clk` delay chain is SLVT, and the skew over all clocks
-  is 59.8, 58.5 and 58.8 ps at SS, TT and FF, within the own limit of 60 ps
-  (route-22's LVT chain gave 78.7 ps at FF). The sign-off command's slack
-  check passed on route-24 (top24, 42 of 42 items); a DRC run on route-22 was stopped after 35 of its 931 windows.
-  On route-20 the sign-off command's slack, clocks, exceptions,
-  constrained, sdc, electrical, corners, parasitics, power, placement and
-  macros checks passed (top20), and on route-21 its IR and grid checks
-  passed (0.70% of VDD, 0.66% of VSS, top21-ir); route-24 has the same grid
-  and floorplan.
+  has ended. Route-25 meets in the flow (+13.6 ps setup, +10.0 ps hold)
+  and in flat timing (+8.6 ps setup in func at SS, +5.6 ps hold at FF),
+  with no gcell edge over capacity and no router violation, and its final
+  netlist is equivalent to the RTL. The skew over all clocks is 58.5, 56.8
+  and 57.1 ps at SS, TT and FF, within the own limit of 60 ps. The whole
+  run of the ECO revision on route-24 (top-eco) passed 17 checks, slack
+  (42 of 42 items), gatesim, bench, equiv, crossings, mutants and grid
+  among them, before the session's memory guard ended it; its drc windows
+  showed the top's vias 24 nm from the partitions' own vias at their north
+  pins (V4.S.1-2-3), which the flow's router could not see, since the
+  partition's LEF carried no cut. Route-25 gives the router those cuts
+  (runs/README.rst, section 2.64). The sign-off command's drc check on
+  route-25 (top25-drc, `--only drc`) started at 03:01 UTC.
+  On route-21 the sign-off command's IR and grid checks passed (0.70% of
+  VDD, 0.66% of VSS, top21-ir); route-25 has the same grid and floorplan.
+- Both partitions' runs read GDS files that carried the stream's dates.
+  The flow now sets those dates to zero, so that a stream of an unchanged
+  layout is the same file; the layouts are unchanged, but the files that
+  the flow streams now have not been read by a sign-off run, and the top's
+  level check needs runs on the same files (runs/README.rst, section 2.64).
 - Release 1.0 has **not** been made: `make signoff`, `make signoff-eco` and
   `make handoff` have not yet run from a clean checkout of a release
   commit.
@@ -63,8 +71,8 @@ run is named. Each layout is made at a pinned thread count
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 666.7 ps | base +8.6 ps setup, +7.6 ps hold (flow), +6.5 ps and +9.6 ps at sign-off (signoff-13, SIGNOFF PASS); ECO +7.5 ps, +7.1 ps (flow), +7.4 ps and +9.3 ps at sign-off (signoff-eco-4, SIGNOFF PASS) | route-22, signoff-13, eco-3, signoff-eco-4 |
-| Core clock at SS, top | 666.7 ps | +12.8 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.1 ps setup in func at SS, +9.8 ps hold at FF; the sign-off command's slack check passed, 42 of 42 items (top24, `--only`, the partition timed by its views) | route-24, eco-3, top24 |
-| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 206 to 211 ps to the pins at the top (`make clock-report`, flow extraction) | route-22, route-24 |
+| Core clock at SS, top | 666.7 ps | +13.6 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.6 ps setup in func at SS, +5.6 ps hold at FF; the sign-off command's slack check passed, 42 of 42 items, on route-24 (top24, `--only`) and with the ECO partition (top-eco, stopped before its end), the partition timed by its views | route-25, eco-3, top24, top-eco |
+| Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 206 to 211 ps to the pins at the top (`make clock-report`, flow extraction) | route-22, route-25 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
 | Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
 | Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
@@ -75,13 +83,13 @@ run is named. Each layout is made at a pinned thread count
 | Reserve into the C4 size and mode registers | 250 ps in the base | 325.2 ps base; 95.1 ps left after the change | route-22, eco-3 |
 | ECO size | at most 300 cells added or resized, 1% moved | 190 added, 8 resized in place, 0 moved (`make check-eco` on signoff-eco-4: PASS); clock tree, pins and outline unchanged | eco-3, signoff-eco-4 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
-| Clock skew, top | balanced to the partitions' insertion | 59.8 ps over registers, SRAMs and the partitions' insertion and across all clocks at SS, 58.5 ps at TT, 58.8 ps at FF (own limit 60 ps); registers of `clk` 44.1 ps at SS | route-24 (`make clock-report`) |
+| Clock skew, top | balanced to the partitions' insertion | 58.5 ps over registers, SRAMs and the partitions' insertion and across all clocks at SS, 56.8 ps at TT, 57.1 ps at FF (own limit 60 ps); registers of `clk` 42.3 ps at SS | route-25 (`make clock-report`) |
 | Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and at the top; the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, route-24, eco-3, top19, top20 |
 | Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-13); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-13, eco-bench |
 | Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-13; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (`make eco-mutants` on the repaired RTL) | signoff-13, mutants-22, eco-mutants-22 |
-| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, route-24, eco-3 |
-| Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, route-24, eco-3 |
-| IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-24 has the same grid and has not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
+| Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, route-25, eco-3 |
+| Scan shift through every chain | passes | 23,900 registers (base partition), 23,917 (ECO), 6,230 (top) | route-22, route-25, eco-3 |
+| IR drop, top | at most 1% | route-21: **0.70% of VDD, 0.66% of VSS**, both at index bank 0, with the grid check passing (top21-ir); route-24 and route-25 have the same grid and have not been judged; route-18 had 2.07% at partition 3's centre line (top18) | top21-ir, top18 |
 | Whole sign-off run | SIGNOFF PASS | base partition: **SIGNOFF PASS** on route-22, 28 checks passed (signoff-13); ECO partition: **SIGNOFF PASS** on eco-3, 29 checks passed (signoff-eco-4); top: no whole run (its slack check passed on route-24, top24) | signoff-13, signoff-eco-4, top24 |
 
 ## Revisions
