@@ -84,7 +84,7 @@ run is named. Each layout is made at a pinned thread count
 | ECO size | at most 300 cells added or resized, 1% moved | 190 added, 8 resized in place, 0 moved (`make check-eco` on signoff-eco-4: PASS); clock tree, pins and outline unchanged | eco-3, signoff-eco-4 |
 | Clock skew, partition | balanced, slew within 60 ps at TT | 39.4 ps at SS, 33.6 ps at TT, 36.7 ps slew at TT | route-22 |
 | Clock skew, top | balanced to the partitions' insertion | 58.5 ps over registers, SRAMs and the partitions' insertion and across all clocks at SS, 56.8 ps at TT, 57.1 ps at FF (own limit 60 ps); registers of `clk` 42.3 ps at SS | route-25 (`make clock-report`) |
-| Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and at the top; the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes) | route-22, route-24, eco-3, top19, top20 |
+| Router violations | none | 0 at both levels and in the ECO by the flow's router; global overflow before detailed routing 0 in the partition and at the top; the sign-off command's rule check read no marker at the partitions' pins on route-19 and route-20 in the strips that it reached, and 111 of one net each in the top's own wiring in the first pass on route-20 (listed, not yet judged at the other tile sizes); its drc windows on route-24 read the top's vias 24 nm from the partitions' vias at their pins (V4.S.1-2-3, top-eco), which the router could not see until route-25 gave it the partition's cuts | route-22, route-25, eco-3, top19, top20, top-eco |
 | Coverage of lines and branches | 90% | base partition: the coverage check passed with no uncovered point left (signoff-13); ECO: 100% and 100% on the bench before the repair (eco-bench) | signoff-13, eco-bench |
 | Mutants | 85% of 30, 70% of 20 in control | base partition 28 of 30 and 19 of 20 (signoff-13; survivors 16, 28 and 108); top 28 of 30 and 19 of 20 (mutants-22, `make mutants`; survivors 11, 21 and 108); ECO lines 83 caught and 22 proved of 105 (`make eco-mutants` on the repaired RTL) | signoff-13, mutants-22, eco-mutants-22 |
 | Equivalence of final netlists | proved | both levels and the ECO partition; a partition with gate copies in two steps (`make equiv-final`, `make equiv-eco`) | route-22, route-25, eco-3 |
