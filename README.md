@@ -54,7 +54,9 @@ run is named. Each layout is made at a pinned thread count
   pins (V4.S.1-2-3), which the flow's router could not see, since the
   partition's LEF carried no cut. Route-25 gives the router those cuts
   (runs/README.rst, section 2.64). The sign-off command's drc check on
-  route-25 (top25-drc, `--only drc`) started at 03:01 UTC.
+  route-25 (top25-drc, `--only drc`) was ended at the stop after 540 of
+  its 931 windows, without a verdict; 136 of those windows lie along the
+  partitions' north edge, and none holds a V2.S to V9.S marker.
   On route-21 the sign-off command's IR and grid checks passed (0.70% of
   VDD, 0.66% of VSS, top21-ir); route-25 has the same grid and floorplan.
 - Both partitions' runs read GDS files that carried the stream's dates.
