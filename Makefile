@@ -45,13 +45,11 @@ include eco/eco.mk
 include flow/handoff.mk
 
 .DELETE_ON_ERROR:
-.PHONY: mutants save-gate-proof ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 model-test cases test early layout own-checks
+.PHONY: mutants save-gate-proof ci-flow check-floorplans check-routed equiv-final synth lanes2 lanes4 lanes4-mutants model-test cases test early layout own-checks
 
 # A list from a design description, such as its files or its bench's files
 DESIGN_LIST = python3 -c 'import functools, json, sys; \
               print(*functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))), sep="\n")'
-
-SIM_MODELS := models/sram/fakeram_256x128.v models/sram/fakeram_256x64.v $(wildcard models/cells/*.sv)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -79,31 +77,19 @@ $(SYNTH_NETLIST): $(call stamp,$(DESIGNS)/$(LEVEL).json $(SYNTH_RTL) constraints
 # ----------------------------------------------------------------------------
 # Bench builds at each lane count
 # ----------------------------------------------------------------------------
-# The stream tests of the top bench, on the RTL at LANES = 2 or 4, whatever
-# the default of the package. A run passes when its last line before the
-# simulator's own report is BENCH PASS.
-LANES_TESTS ?= workload roundtrip lengths vectors random
-TOP_RTL     := $(shell $(DESIGN_LIST) designs/cce_top.json files)
-TOP_BENCH   := $(shell $(DESIGN_LIST) designs/cce_top.json bench files)
+# Every run of the top's bench on the RTL at LANES = 2 or 4, whatever the
+# default of the package; the sign-off command's bench and mutants build the
+# package's LANES only. A run that fails is a listed miss only where
+# tests/lanes/misses.json names it with its row in signoff/pending and its
+# errors match the miss's; every other failure fails the target.
+# lanes4-mutants puts the mutants of tests/lanes/mutants.json into lines that
+# only LANES = 4 builds, and fails on one that the runs do not catch.
+lanes2 lanes4: lanes%:
+	python3 scripts/lanes_bench.py --lanes $* --jobs $(JOBS) --out $(BUILD)/lanes/$*
 
-$(BUILD)/lanes%/Vcce_tb: designs/cce_top.json $(TOP_RTL) $(TOP_BENCH) $(SIM_MODELS)
-	mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j $(JOBS) +define+CCE_LANES=$* --top-module cce_tb \
-	    -Mdir $(@D) $(TOP_RTL) $(SIM_MODELS) $(TOP_BENCH) > $(@D)/build.log 2>&1 \
-	    || (tail -n 20 $(@D)/build.log; exit 1)
-
-lanes2 lanes4: lanes%: $(BUILD)/lanes%/Vcce_tb
-	@status=0; \
-	for test in $(LANES_TESTS); do \
-	    log=$(BUILD)/lanes$*/$$test.log; \
-	    $(BUILD)/lanes$*/Vcce_tb +test=$$test +period_ns=0.6667 > $$log 2>&1; \
-	    if [ $$? -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "PASS lanes$* $$test"; \
-	    else \
-	        echo "FAIL lanes$* $$test ($$log)"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+lanes4-mutants:
+	python3 scripts/lanes_bench.py --lanes 4 --jobs $(JOBS) --out $(BUILD)/lanes/4-mutants \
+	    --mutants tests/lanes/mutants.json
 
 # ----------------------------------------------------------------------------
 # Reference model
