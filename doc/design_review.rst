@@ -28,9 +28,10 @@ R1    Five RAW groups among zero groups (2.04:1)    high      The drain takes fu
       stall a single-port buffer that writes and              window while no older row waits in the ring;    throughput figures, which
       reads every row: 3.71 sectors per cycle.                the fill feeds the prefetch window; only        must be 4.00
                                                               backlog uses the SRAM port.
-R2    LANES = 3 leaves no lane with the previous    medium    ``LANES`` is 2 or 4.                            ``make lanes2``: the stream
-      sector of its own position.                                                                             runs at LANES = 2 against
-                                                                                                              the model
+R2    LANES = 3 leaves no lane with the previous    medium    ``LANES`` is 2 or 4.                            ``make lanes2`` and
+      sector of its own position.                                                                             ``make lanes4``: every
+                                                                                                              bench run at LANES = 2
+                                                                                                              and at 4 against the model
 R3    The kit's SRAM models OR a write into the     medium    Own SRAM models that replace the word, named    ``roundtrip``: save,
       old word; the index banks have no write                 to sign-off; the index holds a low-word write   restore, save, restore and
       mask.                                                   and writes the record with the high word.       every index word over AXI

@@ -76,7 +76,7 @@ run is named. Each layout is made at a pinned thread count
 | Core clock at SS, top | 666.7 ps | +13.6 ps setup, +10.0 ps hold (flow), the same with the ECO views; flat +8.6 ps setup in func at SS, +5.6 ps hold at FF; the sign-off command's slack check passed, 42 of 42 items, on route-24 (top24, `--only`) and with the ECO partition (top-eco, stopped before its end), the partition timed by its views | route-25, eco-3, top24, top-eco |
 | Clock latency at SS | plan: about 220 ps in the partition, 130 ps to its pins | 301.6 ps mean in the partition, 1.6 ps over the budget of 300 ps (specification 9.4; listed); 206 to 211 ps to the pins at the top (`make clock-report`, flow extraction) | route-22, route-25 |
 | Save throughput | 2 sectors per cycle (locked goal; 2 lanes) | 2, also under N = 0, 2 and 7 and with N written in mid-save | goals-1, eco-bench, bench-gaps |
-| Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench |
+| Restore throughput | 2 sectors per cycle | 2, also under N = 0, 2 and 7 (3.42 at LANES = 4, a listed miss) | goals-1, eco-bench, lanes4-1 |
 | Restore latency | at most 11 cycles | 11, also under N = 0, 2 and 7 | goals-1, eco-bench |
 | Pin sides | GPU network ports on the south and west edges, memory-fabric ports on the notch edges, AXI4-Lite on the west | network ports (8,216) all on the south edge under their partitions (specification, section 8; listed miss); memory-fabric ports on both notch edges; AXI4-Lite, clocks, resets and test ports on the west | route-22 |
 | Die area | partition at most 54,300 um2, top at most 461,500 um2 | 54,151 um2 (frozen outline), 460,475 um2 | route-22, goals-1 |
@@ -124,7 +124,13 @@ designs, the floorplan check, the scan shift simulation, the four-state reset
 check, the index check's reset guard (`make index-guard`), and the ECO's
 bench, flow, proof and scan shift. `make eco-mutants` runs the mutants of
 the lines that the change adds, and `make save-gate-proof` the proof behind
-the top's mutants 11 and 21; both run in CI. CI stops at once when less
+the top's mutants 11 and 21; both run in CI. The sign-off command builds
+the bench at the package's LANES = 2 only, so CI also runs every bench run
+at LANES = 4 (`make lanes4`): its workload and credits runs fail as listed
+misses (tests/lanes/misses.json, signoff/pending), and any other error in
+any run fails the step. `make lanes4-mutants` puts faults into lines that
+only LANES = 4 builds (tests/lanes/mutants.json) and fails on one that those
+runs do not catch. CI stops at once when less
 than 25 GB is free for build/, which the full run fills with about 12 GB.
 Sign-off goes one revision a target, since one revision
 takes most of a session here: `make signoff` builds the base revision,
@@ -190,6 +196,6 @@ The top's open items (runs/README.rst, sections 2.49 to 2.62):
 
 The partition's survivors 16 and 28 are proved equivalent by hand, outside
 the sign-off command, which still counts them; so are the top's 11 and 21
-(`make save-gate-proof`, in CI). The LANES = 4 misses stand. Release 1.0
+(`make save-gate-proof`, in CI). The LANES = 4 misses stand (`make lanes4`). Release 1.0
 has not been made: `make signoff` and `make handoff` have not run from a
 clean checkout of a release commit.
