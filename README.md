@@ -196,6 +196,10 @@ The top's open items (runs/README.rst, sections 2.49 to 2.62):
 
 The partition's survivors 16 and 28 are proved equivalent by hand, outside
 the sign-off command, which still counts them; so are the top's 11 and 21
-(`make save-gate-proof`, in CI). The LANES = 4 misses stand (`make lanes4`). Release 1.0
+(`make save-gate-proof`, in CI). The LANES = 4 misses stand (`make lanes4`).
+The sign-off command draws its mutants at LANES = 2 only, and `make
+lanes4-mutants` holds one fault, in the fill queue of cce_buffer; how many
+faults in the other lines that only LANES = 4 builds the bench catches is
+not measured (runs/README.rst, section 2.65). Release 1.0
 has not been made: `make signoff` and `make handoff` have not run from a
 clean checkout of a release commit.
